@@ -58,7 +58,7 @@ TILE_CLOCK_REPORT ?= $(TILE)/reports/eco_summary.txt
 TILE_GDS ?= $(TILE)/7_eco.gds
 boarfish_rc_BACKEND := $(boarfish_rc_SETUP) flow/backend.tcl flow/boarfish_rc/backend.tcl $(boarfish_rc_SDC) \
     $(TILE_VIEWS)/rc_tile_SS.lib $(TILE_VIEWS)/rc_tile_FF.lib
-TOP_LEFS := $(addprefix $(PLATFORM)/lef/,$(LEFS)) $(TILE_VIEWS)/rc_tile.lef
+TOP_LEFS := $(addprefix $(PLATFORM)/lef/,$(LEFS)) $(abspath $(TILE_VIEWS)/rc_tile.lef)
 
 $(eval $(call openroad_stage,boarfish_rc,5_cts,5_cts.odb,flow/boarfish_rc/cts.tcl, \
     $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) $(TOP)/4_place.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))

@@ -118,3 +118,48 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 2,966.3
+   * - top_cts
+     - top clock tree, channel tree to the tiles and channel flops, strips on their own roots, east strip on the trunk
+     - 5_cts
+     - -2.8
+     - -2.8
+     - +4.3
+     - n/a
+     - n/a
+     - 5,061.1
+   * - rc_tile_signoff
+     - tile sign-off on the ECO database
+     - SIGNOFF PASS
+     - +27.9
+     - 0.0
+     - +3.2
+     - n/a
+     - 0
+     - 2,966.3
+   * - top_route_global
+     - top global route, hold repair on its parasitics, setup left to the ECO
+     - global route
+     - -66.2
+     - -6,194.1
+     - -46.7
+     - 0
+     - n/a
+     - n/a
+   * - top_route_detail
+     - top detailed route from top_route_global, stopped after 20 passes
+     - detailed route, pass 19
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 370
+     - n/a
+   * - top_cts_hold_cells
+     - top clock tree as top_cts, hold repair with HBnxp67 delay cells
+     - 5_cts
+     - +0.6
+     - 0.0
+     - +5.3
+     - n/a
+     - n/a
+     - 4,855.5

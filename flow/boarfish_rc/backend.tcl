@@ -14,8 +14,10 @@ set channel_tap_buffer BUFx12f_ASAP7_75t_L
 set channel_group_buffer BUFx8_ASAP7_75t_L
 set column_group_size 16
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-# Insertion limit at SS from the clk pin to any flop, tile flops included
+# Insertion at SS from the clk pin to any flop, tile flops included, and the top tree's share of
+# it up to the tile pins
 set max_insertion 595
+set top_tree_share 300
 
 # The tile's own clock tree, from the report of the tile database that the views were written
 # from. Its figures count from the clock source, through the BUFx2 that the tile's SDC puts on
@@ -30,10 +32,19 @@ if {[info exists ::env(TILE_CLOCK_REPORT)]} {
 # fast-corner hold about 5 ps below the flow's on the same parasitics.
 set hold_margin 6
 set cts_setup_margin 5
+# The kit's HBnxp67 delay cells give the most hold delay for their area. The kit's settings bar
+# every *xp* cell, and with plain buffers alone hold repair after the tree took 6,394 BUFx2, two
+# thirds of them in chains in front of the input ports, where they packed the west strip's rows
+# to 80% and the detailed router could not clear its M3 shorts. They are freed for hold repair
+# alone, so that no other repair picks them as drivers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set route_adjustment 0.25
 set route_setup_margin 5
+# Detailed route stops after this many passes, so that a run that does not converge still ends
+# with a database and a marker list for sign-off to judge.
+set route_passes 24
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Final views
@@ -51,6 +62,14 @@ proc load_top_stage {odb} {
     restrict_cells
     set_parasitic_estimates
     free_test_inputs
+}
+
+# Hold repair with the delay cells freed for it alone
+proc repair_hold {args} {
+    global hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold {*}$args
+    set_dont_use [get_lib_cells $hold_cells]
 }
 
 # Tile clock figures in ps: mean and latest insertion from the tile's clk pin at SS

@@ -35,7 +35,11 @@ proc centre_x {iterms} {
 # hangs on the delay chain and not on the channel tree.
 proc add_delay {loads input} {
     global clock_delay_buffer delay_buffers dbu
-    lassign [[[$input getFirstOutput] getInst] getLocation] x y
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+        set driver [lindex $loads 0]
+    }
+    lassign [[$driver getInst] getLocation] x y
     foreach iterm $loads {
         $iterm disconnect
     }
@@ -70,6 +74,20 @@ proc balance {loads input error_command} {
         }
     }
     return $error
+}
+
+# Connect a strip's feed buffer to a point of the channel tree, or to the trunk, and put it there
+proc hang {feed point} {
+    global block clock_net trunk_x channel_y dbu
+    [$feed findITerm A] disconnect
+    if {$point eq "trunk"} {
+        [$feed findITerm A] connect $clock_net
+        $feed setLocation [expr {round(($trunk_x + 4) * $dbu)}] [expr {round($channel_y * $dbu)}]
+    } else {
+        set point_inst [$block findInst $point]
+        [$feed findITerm A] connect [[$point_inst findITerm Y] getNet]
+        $feed setLocation {*}[$point_inst getLocation]
+    }
 }
 
 # A column's channel flops in groups along x, each group on a buffer at its centre
@@ -242,8 +260,8 @@ foreach half {west east} stages {{0 1 2 3} {4 5 6 7}} {
 # Strip hang points
 # Each strip root is fed by a buffer that hangs on the channel tree at the outer column on its
 # side: on the tap's net if the strip's own tree is short enough to be balanced by delay alone,
-# else one level up. Where no level is early enough, the strip takes the level that leaves it
-# least late, and runs late against the tiles.
+# else one level up. A strip that is late from every point of the channel tree hangs on the
+# trunk instead.
 proc strip_error {strip} {
     global tile_pins tile_mean strip_pins
     estimate_parasitics -placement
@@ -266,31 +284,39 @@ foreach pin [top_flop_pins] {
     }
 }
 set hangs {}
-foreach strip {west east} points {{clk_tap_0 clk_channel_0_1 clk_channel_west clk_channel} \
-        {clk_tap_7 clk_channel_6_7 clk_channel_east clk_channel}} {
+foreach strip {west east} points {{clk_tap_0 clk_channel_0_1 clk_channel_west clk_channel trunk} \
+        {clk_tap_7 clk_channel_6_7 clk_channel_east clk_channel trunk}} {
     set root [[$block findInst clk_$strip] findITerm A]
     $root disconnect
     $root connect [add_buffer clk_${strip}_feed $clock_root_buffer 0 0 $channel_net]
     set feed [$block findInst clk_${strip}_feed]
-    set best {}
-    foreach point $points {
-        set point_inst [$block findInst $point]
-        [$feed findITerm A] disconnect
-        [$feed findITerm A] connect [[$point_inst findITerm Y] getNet]
-        $feed setLocation {*}[$point_inst getLocation]
+    set best {trunk 0}
+    foreach point [lrange $points 0 end-1] {
+        hang $feed $point
         set error [strip_error $strip]
-        if {![llength $best] || $error > [lindex $best 1]} {
-            set best [list $point $error]
-        }
         if {$error > 0} {
+            set best [list $point $error]
             break
         }
     }
-    set point_inst [$block findInst [lindex $best 0]]
-    [$feed findITerm A] disconnect
-    [$feed findITerm A] connect [[$point_inst findITerm Y] getNet]
-    $feed setLocation {*}[$point_inst getLocation]
-    lappend hangs "$strip [lindex $best 0]"
+    hang $feed [lindex $best 0]
+    dict set hangs $strip [lindex $best 0]
+}
+
+# Tile delay
+# The whole channel tree is delayed until every strip on the trunk is level with the tiles, or
+# until the tile pins reach the top tree's share of the insertion, whichever comes first.
+set trunk_strips [dict keys [dict filter $hangs value trunk]]
+if {[llength $trunk_strips]} {
+    balance [list [[$block findInst clk_channel] findITerm A]] $clock_net [list apply {{strips} {
+        global tile_pins top_tree_share
+        set errors {}
+        foreach strip $strips {
+            lappend errors [strip_error $strip]
+        }
+        set share [expr {$top_tree_share - ([lindex [clock_arrivals $tile_pins SS] 1] - [trunk_arrival])}]
+        expr {min(-[tcl::mathfunc::min {*}$errors], $share)}
+    }} $trunk_strips]
 }
 global_connect
 detailed_placement
@@ -330,14 +356,14 @@ read_sdc $sdc_file
 free_test_inputs
 estimate_parasitics -placement
 write_summary $reports_dir/cts_before_repair.txt [corner_timing $analysis_corners] \
-    [list [format "%-22s %s" strip_hangs [join $hangs ", "]] \
+    [list [format "%-22s %s" strip_hangs $hangs] \
         [format "%-22s %s" strip_balance_ps [lmap error $strip_errors {format %.1f $error}]] \
         [format "%-22s %s" column_balance_ps [lmap error $column_errors {format %.1f $error}]] \
         [format "%-22s %d" delay_buffers $delay_buffers]]
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 
 # Legalization
 detailed_placement

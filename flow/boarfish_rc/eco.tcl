@@ -5,6 +5,7 @@ source flow/backend.tcl
 source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
 load_top_stage $build_dir/6_final.odb
+set hold_buffer BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
 
 proc read_parasitics {spef} {
@@ -53,13 +54,25 @@ foreach line $before {
 # Fill comes out first so that repair has room. Wires are destroyed only on nets whose pins
 # changed or moved, and the router then joins them to the wiring that stayed.
 set rerouted 0
+set index 0
 if {$failing} {
     set start [net_pins $block]
     remove_fillers
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    repair_hold -hold_margin $hold_margin -setup_margin 0
+
+    # Leftover hold endpoints
+    # Hold repair can leave single endpoints below the margin (RSZ-0064), such as a port path
+    # whose driver also feeds other flops. Each such pin gets a buffer of its own in front of it.
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin slack_min] < $hold_margin} {
+            insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+                -buffer_name eco_hold_$index -net_name eco_hold_net
+            incr index
+        }
+    }
     detailed_placement
     set end [net_pins $block]
     dict for {name terms} $end {
@@ -73,8 +86,7 @@ if {$failing} {
     }
     global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
     set_thread_count $::env(THREADS_ROUTE)
-    detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -verbose 1
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
     set_thread_count $::env(THREADS)
     filler_placement $fill_cells
     global_connect
@@ -101,6 +113,7 @@ extracted_timing_reports eco
 write_summary $reports_dir/eco_top.txt [clock_tree_figures] [top_figures]
 set channel [open $reports_dir/eco_summary.txt a]
 puts $channel [format "%-22s %d" repaired $failing]
+puts $channel [format "%-22s %d" hold_pin_buffers $index]
 puts $channel [format "%-22s %d" nets_rerouted $rerouted]
 puts $channel [format "%-22s %d" drc_markers $markers]
 close $channel

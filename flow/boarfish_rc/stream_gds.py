@@ -26,7 +26,7 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lefs
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lefs]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
