@@ -601,7 +601,8 @@ Ports                               Edge   Layer  Position
 ``out1_*``                          east   M4     beside the south row
 ``s_axi_*``                         south  M5     below the west strip
 ``clk``, ``rst_n``                  south  M5     below the gap between south tiles 3 and 4 (x = 315.2 um)
-``aclk``, ``aresetn``, ``scan_*``,  south  M5     east of the west strip, placed by the pin placer
+``aclk``                            south  M5     within 4 um east of the west strip
+``aresetn``, ``scan_*``,            south  M5     east of the west strip, placed by the pin placer
 ``test_mode``
 ``VDD``, ``VSS``                    top    M9     every M9 strap, full height
 =================================== ====== ====== ========================================================
@@ -693,10 +694,13 @@ We split it as below.
 ================================================== ======= =============================
 Part                                               Budget  Now
 ================================================== ======= =============================
-Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  not built yet
-Tile tree, tile ``clk`` pin to any flop            250 ps  234.8 ps (tile clock tree)
+Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  290.6 ps (top clock tree)
+Tile tree, tile ``clk`` pin to any flop            250 ps  236.7 ps (tile after its ECO)
 Margin                                             45 ps
 ================================================== ======= =============================
+
+The figures in the last column are from the flows' own placement estimates.
+The flat check on the final layouts (Sign-off) is the one that counts.
 
 The top tree is a trunk from the ``clk`` pin on the south edge, up through the
 gap between south tiles 3 and 4 to the middle channel, and a balanced tree
@@ -712,6 +716,20 @@ The top's own flops are balanced to the tile flops, not to the tile pins,
 because the input port registers, the final combiners and the configuration
 bus stages all exchange data with tile flops.
 Their target arrival is that of the tile pins plus the tile's mean insertion.
+
+The channel flops (bus stages, reset tree, column registers) hang on the
+channel tree, each on the tap of the column nearest to it, in groups of up to
+16 flops.
+Each strip has a root buffer at the centre of its flops and a tree of its own
+below it, and is fed from the point of the channel tree that leaves it early
+enough to be balanced by delay buffers alone.
+The final combiners' tree is about 300 ps deep, so no point of the channel
+tree is early enough for the east strip, and it hangs on the trunk.
+The channel tree is then delayed until the tile pins reach the top tree's
+300 ps, and the east strip stays about 30 ps late against the tile flops.
+The late capture gives the paths from tile 7 into the final combiners that
+much more setup time and takes it from their hold margin, which hold repair
+makes up.
 
 The tile's tree is built by ``flow/cts.tcl`` from LVT BUFx8, BUFx12f and
 BUFx16f with a BUFx16f root, in sink clusters of 40 within 60 um.
@@ -737,6 +755,9 @@ AXI clock
 
 ``aclk`` has a small tree of its own from its pin on the south edge to the
 slave in the west strip, which holds 97 flops in the top placement.
+The pin is held within 4 um of the strip, because the pin placer put it
+320 um east under the south tiles, where its tree could place no buffer before
+the strip.
 It has no insertion limit.
 ``aclk`` is asynchronous to ``clk``, and every crossing is bounded by a
 maximum delay that ignores clock latency (Timing budget).

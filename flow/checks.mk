@@ -15,9 +15,10 @@ FLAT_VIEWS := TILE_NETLIST=$(TILE_FINAL).v TILE_SPEF=$(TILE_FINAL).spef \
 
 # Every check runs, even after a failure, so that one run lists every miss.
 OWN_CHECKS := check-scan-tile check-scan-top check-four-state-tile check-four-state-top \
-    check-cell-total check-clock-insertion-tile check-clock-insertion check-flat-timing
+    check-cell-total check-clock-insertion-tile check-clock-insertion check-flat-timing \
+    tile-checks top-checks check-floorplan check-slvt-final
 
-.PHONY: signoff signoff-tile signoff-top own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-tile signoff-top own-checks check-slvt-final $(OWN_CHECKS)
 
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_FLAGS=--final-only
@@ -84,5 +85,15 @@ check-flat-timing:
 	        LEVEL=boarfish_rc MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS)/flat_timing $(FLAT_VIEWS) \
 	            $(STA_CHECK) scripts/flat_timing.tcl || status=1; \
 	    done; \
+	done; \
+	exit $$status
+
+# SLVT share of the final layouts, after every repair
+check-slvt-final:
+	status=0; \
+	for level in rc_tile boarfish_rc; do \
+	    stage=$$(if [ $$level = rc_tile ]; then echo $(TILE_FINAL); else echo $(TOP_FINAL); fi); \
+	    LEVEL=$$level BUILD_DIR=$(BUILD) THREADS=$(THREADS) ODB=$$stage.odb \
+	        $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	done; \
 	exit $$status
