@@ -58,8 +58,15 @@ if {$view eq "lef"} {
 
     set_parasitic_estimates
     if {$routed} {
+        # The timer sees extracted parasitics only once they are read back as SPEF. Without
+        # that, the models had no wires at all: clock to rs_out 87 to 90 ps and rs_in setup up
+        # to 117 ps better than the routed tile.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        set spef $views_dir/rc_tile_$corner.spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     } else {
         estimate_parasitics -placement
     }
