@@ -124,4 +124,4 @@ clean-tile:
 
 -include flow/boarfish_rc.mk
 -include flow/ci.mk
--include flow/checks.mk
+-include flow/checks.mk flow/handoff.mk

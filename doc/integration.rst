@@ -68,6 +68,80 @@ several corners gives every model the slow corner's clock to output and hides
 hold misses at the top.
 
 
+Hand-off views
+--------------
+
+``make handoff`` writes everything a chip integrator takes for both levels,
+``build/handoff/rc_tile/`` for the tile and ``build/handoff/boarfish_rc/`` for
+the top (``make handoff-tile`` and ``make handoff-top`` write one level each).
+Every view comes from the database that the level's sign-off judges, the
+stage named in its sign-off configuration, which is the ECO stage at both
+levels.
+Each folder holds a ``MANIFEST.txt`` that lists every file with its sha256
+and that database.
+A view is written again only when the content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - File
+     - Corner and mode
+     - How it is made
+   * - ``rc_tile.gds``, ``boarfish_rc.gds``
+     -
+     - the stage's own GDS, copied. The top's contains the tile's layout.
+   * - ``rc_tile.lef``, ``boarfish_rc.lef``
+     -
+     - abstract of the database with every used layer blocked over the block
+       (``write_abstract_lef -bloat_occupied_layers``)
+   * - ``rc_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``,
+       and the same for ``boarfish_rc``
+     - SS, TT and FF, ``func``
+     - timing model of the block, one corner a session, with no driving cell
+       on the clock ports (``clk``, and ``aclk`` at the top)
+   * - ``rc_tile.v``, ``boarfish_rc.v``
+     -
+     - netlist of the database without tap and fill cells
+   * - ``rc_tile.spef``, ``boarfish_rc.spef``
+     - the kit's single RC corner
+     - extracted from the routed database with the kit's rules
+   * - ``rc_tile.func.sdc``, ``.shift.sdc``, and the same for
+       ``boarfish_rc``
+     - ``func`` and ``shift``
+     - the project's SDC of that mode, read on the database with the clock
+       tree propagated and the SPEF read back, then written out again
+
+The tile's LEF and Liberty are copied from its views target, and make refuses
+the copy if they were written from another database.
+The top's models are written with the kit's Liberty and the tile's model of
+the same corner, on the hand-off SPEF.
+
+The SDC files in ``constraints/`` need the sign-off tool's ``sdc.tcl`` to find
+the register nearest the mean clock arrival.
+The hand-off SDC has that register written in, as the ``-reference_pin`` of
+every port delay (``rs_out_regs[42]_reg/CLK`` in the tile's ``func`` SDC).
+The register is picked at SS, and a port delay counts from its clock arrival
+at every corner.
+Note that a tool which ignores ``-reference_pin`` would count the delays from
+the clock edge at the block's pin instead.
+Before a manifest is written, each hand-off SDC is read back in a fresh
+``sta`` session on the hand-off netlist, Liberty and SPEF at SS, next to the
+project's SDC in a mode of its own.
+The worst setup and hold slack of the two must agree within 0.5 ps, or make
+stops.
+Both figures are kept in ``build/handoff/reports/``, and the session logs in
+``build/handoff/logs/``.
+
+We can try the top's scripts on an earlier stage by naming it and a folder of
+our own, for example::
+
+    make handoff-top HANDOFF_TOP_STAGE=5_cts HANDOFF_DIR=build/handoff_trial
+
+Such a stage has no wires, so its SPEF is the placement estimate, and it has no
+GDS, so make stops before the manifest.
+
+
 Power
 -----
 
