@@ -51,16 +51,25 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set physical_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # Every stage from here reads the tile's Liberty at each analysis corner beside the kit's.
-proc load_top_stage {odb} {
+proc load_top_stage {odb {constraints 1}} {
     global analysis_corners tile_views sdc_file
     read_corner_libraries $analysis_corners
     foreach name $analysis_corners {
         read_liberty -corner $name $tile_views/rc_tile_$name.lib
     }
     read_db $odb
-    read_sdc $sdc_file
+    if {$constraints} {
+        read_top_sdc
+    }
     restrict_cells
     set_parasitic_estimates
+}
+
+# The SDC's port delays count from the register nearest the mean clock arrival, picked while it
+# is read, so on a routed database it is read after the SPEF, as sign-off does.
+proc read_top_sdc {} {
+    global sdc_file
+    read_sdc $sdc_file
     free_test_inputs
 }
 

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/backend.tcl
 source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
-load_top_stage $build_dir/6_final.odb
+load_top_stage $build_dir/6_final.odb 0
 set hold_buffer BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
 
@@ -36,6 +36,7 @@ proc net_pins {block} {
 # The final stage's extraction is read, because extracting here would drop the router's patches
 # from the database that this stage writes.
 read_parasitics $build_dir/6_final.spef
+read_top_sdc
 set before [concat [corner_timing $analysis_corners] [list [electrical_count]]]
 write_summary $reports_dir/eco_before.txt $before
 # Hold counts as failing below the repair margin, since sign-off times each corner in a session
@@ -112,7 +113,7 @@ if {[file exists $reports_dir/eco_drc.rpt] && $failing} {
 # Views
 write_db $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
-write_verilog -remove_cells [get_lib_cells $physical_cells] $build_dir/7_eco.v
+write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
 
 # Extracted timing after the ECO
 define_process_corner -ext_model_index 0 X
