@@ -28,7 +28,8 @@ write_summary $reports_dir/route_global_repaired.txt [corner_timing $analysis_co
 
 # Detailed route
 set_thread_count $::env(THREADS_ROUTE)
-detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter $route_passes -verbose 1
+detailed_route -output_drc $reports_dir/route_drc.rpt -droute_end_iter $route_passes \
+    -drc_report_iter_step 2 -verbose 1
 set_thread_count $::env(THREADS)
 set markers 0
 if {[file exists $reports_dir/route_drc.rpt]} {
