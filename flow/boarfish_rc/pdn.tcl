@@ -32,7 +32,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Via spacing
 # pdngen packs the cuts of V6 and V7 closer than the rule deck's 45 nm and V8 tighter than it
 # allows, so every connection from M6 up gets an explicit cut pitch.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Two cuts a rail: with the full 0.544 um of the strap, each stack's landing pads blocked 13 of the
+# 15 M3 tracks under it on every row, and the first top route stalled on M3 shorts against them
+# in the east strip.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
