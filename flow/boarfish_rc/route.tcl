@@ -6,6 +6,17 @@ set ::clock_tree_built 1
 load_top_stage $build_dir/5_cts.odb
 set block [ord::get_db_block]
 
+# Net names
+# The clock tree stage named its nets after their drivers. In SPEF such a net's nodes then read
+# as pins of the instance, and the reader dropped them (STA-1652), so each of those nets gets a
+# name of its own.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
 # Global route
 # Signals and clocks stay on M2 to M7. Over the tiles only M7 is free, between the M7 straps.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
