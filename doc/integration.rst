@@ -16,56 +16,16 @@ The block is not signed off yet (Open items).
 Views
 -----
 
-Make writes the views under ``build/`` from a clean checkout, and the
-constraints are handed over as they stand in ``constraints/``.
-The tile is handed over from its ECO stage, which is the database that its
-sign-off judges.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 60
-
-   * - View
-     - Target
-     - File
-   * - Tile GDS
-     - ``make tile-eco``
-     - ``build/rc_tile/7_eco.gds``, with the kit's cell layouts merged in
-   * - Tile netlist, DEF and SPEF
-     - ``make tile-eco``
-     - ``build/rc_tile/7_eco.v``, ``7_eco.def`` and ``7_eco.spef`` (filler and
-       tap cells left out of the netlist)
-   * - Tile LEF
-     - ``make tile-views``
-     - ``build/rc_tile/views/rc_tile.lef``
-   * - Tile Liberty
-     - ``make tile-views``
-     - ``build/rc_tile/views/rc_tile_SS.lib``, ``rc_tile_TT.lib`` and
-       ``rc_tile_FF.lib``
-   * - Constraints
-     - none, kept as sources
-     - ``constraints/boarfish_rc.func.sdc`` and ``boarfish_rc.shift.sdc``,
-       ``constraints/rc_tile.func.sdc`` and ``rc_tile.shift.sdc``
-   * - Top netlist, synthesized
-     - ``make top-synth``
-     - ``build/boarfish_rc/1_synth.v``
-   * - Top placed database
-     - ``make top-place``
-     - ``build/boarfish_rc/4_place.odb``
-   * - Top GDS, LEF, Liberty, routed netlist and SPEF
-     - none yet
-     - the top's flow ends at placement (Open items)
-
-The tile views are written from ``TILE_VIEW_SOURCE``, which is the placed tile
-unless it is set on the command line.
-For a hand-off they must be written from the routed tile::
-
-    make tile-eco
-    make tile-views TILE_VIEW_SOURCE=build/rc_tile/7_eco.odb
-
+Every view that an integrator takes is written by ``make handoff`` (Hand-off
+views below).
+The flow's own stage outputs stay under ``build/<level>/``, and the top's
+flow reads the tile through ``build/rc_tile/views``, which ``make tile-views``
+writes from the tile's ECO stage (``TILE_VIEW_SOURCE``).
 The Liberty models are written one corner per session, because a session with
 several corners gives every model the slow corner's clock to output and hides
 hold misses at the top.
+Each session reads the tile's extraction back as SPEF before it writes the
+model, because the timer sees no wires otherwise (runs, Tile timing views).
 
 
 Hand-off views

@@ -32,6 +32,30 @@ proc net_pins {block} {
     return $pins
 }
 
+# A repair on the routed top stops (RSZ-0074) where it finds a net's global route to reach only
+# some of its pins. The net seen so had four pins within 1 um. Such a net is kept as it is with
+# its cells, and the repair runs again.
+proc eco_repair {args} {
+    for {set attempt 0} {$attempt < 50} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {{*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {RSZ-0074\].*? net '([^']+)'} $log -> name]} {
+            error $message
+        }
+        puts "eco_repair: $name and its cells kept as they are"
+        set net [get_nets $name]
+        set_dont_touch $net
+        foreach pin [get_pins -of_objects $net] {
+            set_dont_touch [get_cells -of_objects $pin]
+        }
+    }
+    error "eco_repair: $args stopped on RSZ-0074 $attempt times"
+}
+
 # Violations on extracted parasitics
 # The final stage's extraction is read, because extracting here would drop the router's patches
 # from the database that this stage writes.
@@ -69,10 +93,18 @@ set index 0
 if {$failing} {
     set start [net_pins $block]
     remove_fillers
+
+    # The incremental global route must be open before any edit, because the router's callbacks
+    # crash on a connection change otherwise.
     global_route -start_incremental
+
+    # The repairs estimate the nets that they change from placement, and every other net keeps
+    # its extraction.
+    estimate_parasitics -placement
+    read_parasitics $build_dir/6_final.spef
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_hold -hold_margin $hold_margin -setup_margin 0
+    eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+    eco_repair repair_hold -hold_margin $hold_margin -setup_margin 0
 
     # Leftover hold endpoints
     # Hold repair can leave single endpoints below the margin (RSZ-0064), such as a port path
@@ -84,6 +116,8 @@ if {$failing} {
             incr index
         }
     }
+
+    # Reroute
     detailed_placement
     set end [net_pins $block]
     dict for {name terms} $end {
