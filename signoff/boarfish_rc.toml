@@ -26,3 +26,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, and bit 0 of both is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "only whole words are accessed: the low address bits, the protection type and the write strobes are ignored, as the specification's address map says"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["access_req_reg", "access_ack_reg"]
+reason = "request and acknowledge of the four-phase configuration handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_sync.stage1", "u_axi.u_rst_sync.stage1"]
+reason = "asserted asynchronously, released through the core and slave reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi.u_aresetn_sync.stage1"]
+reason = "asserted asynchronously, released through the slave's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_addr", "access_wdata", "access_write"]
+to = ["bus_addr", "bus_wdata", "bus_write", "u_cfg.addr_q"]
+reason = "held by the slave while access_req is up; the core copies them only once u_cfg.u_req_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata"]
+to = ["s_axi_rdata"]
+reason = "held by the core until the request falls; the slave loads them only once u_axi.u_ack_sync shows the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_p*_s*.scan_in"]
+reason = "the tester holds the scan inputs still in functional mode, and the tiles' flops take them only in shift, with scan_en at 1"

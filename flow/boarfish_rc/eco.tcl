@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_top_stage $build_dir/6_final.odb 0
 set hold_buffer BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc read_parasitics {spef} {
     global analysis_corners
@@ -61,6 +62,26 @@ proc eco_repair {args} {
 # from the database that this stage writes.
 read_parasitics $build_dir/6_final.spef
 read_top_sdc
+
+# Scan inputs in shift
+# The functional SDC holds the scan inputs still, so nothing timed their hold, and sign-off's
+# shift mode found the chain heads up to 93 ps short at SS. This session alone gives them the
+# shift SDC's minimum delay of 0 after the clock of the register that the port budgets refer to.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set scan_ports {}
+foreach port [get_ports {scan_in[*]}] {
+    regexp {\[(\d+)\]} [get_full_name $port] -> chain
+    set clock clk
+    foreach {chain_clock first count} $scan_chains {
+        if {$chain >= $first && $chain < $first + $count} {
+            set clock $chain_clock
+        }
+    }
+    dict lappend scan_ports $clock $port
+}
+dict for {clock ports} $scan_ports {
+    set_input_delay -min 0 {*}[at_mean_arrival $clock] $ports
+}
 set before [concat [corner_timing $analysis_corners] [list [electrical_count]]]
 write_summary $reports_dir/eco_before.txt $before
 # Hold counts as failing below the repair margin, since sign-off times each corner in a session
@@ -102,8 +123,20 @@ if {$failing} {
     # its extraction.
     estimate_parasitics -placement
     read_parasitics $build_dir/6_final.spef
+    # East strip feed
+    # The east strip's clock root hangs on the trunk about 320 um away, and the slew at its input
+    # reached the kit's 320 ps limit at TT and FF. A repeater halfway splits the wire.
+    set root [[$block findInst clk_east] findITerm A]
+    lassign [[[$root getNet] getFirstOutput] getAvgXY] found feed_x feed_y
+    lassign [$root getAvgXY] found root_x root_y
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins clk_east/A] \
+        -location [list [expr {($feed_x + $root_x) / 2.0 / $dbu}] [expr {($feed_y + $root_y) / 2.0 / $dbu}]] \
+        -buffer_name clk_east_repeater -net_name clk_east_repeater
+    [[[$block findInst clk_east_repeater] findITerm Y] getNet] setSigType CLOCK
+
     repair_design
-    eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+    eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal
     eco_repair repair_hold -hold_margin $hold_margin -setup_margin 0
 
     # Leftover hold endpoints
