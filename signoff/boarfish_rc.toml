@@ -56,14 +56,14 @@ reason = "asserted asynchronously, released through the slave's reset synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_addr", "access_wdata", "access_write"]
-to = ["bus_addr", "bus_wdata", "bus_write", "u_cfg.addr_q"]
+from = ["access_addr[*]_reg", "access_wdata[*]_reg", "access_write_reg"]
+to = ["bus_addr[*]_reg", "bus_wdata[*]_reg", "bus_write_reg", "u_cfg.addr_q[*]_reg"]
 reason = "held by the slave while access_req is up; the core copies them only once u_cfg.u_req_sync shows the request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_rdata"]
-to = ["s_axi_rdata"]
+from = ["access_rdata[*]_reg"]
+to = ["s_axi_rdata[*]_reg"]
 reason = "held by the core until the request falls; the slave loads them only once u_axi.u_ack_sync shows the acknowledge"
 
 [[crossing]]
