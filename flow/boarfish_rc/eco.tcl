@@ -124,7 +124,7 @@ if {$failing} {
     estimate_parasitics -placement
     read_parasitics $build_dir/6_final.spef
     # East strip feed
-    # The east strip's clock root hangs on the trunk about 320 um away, and the slew at its input
+    # The east strip's clock root hangs on the trunk about 290 um away, and the slew at its input
     # reached the kit's 320 ps limit at TT and FF. A repeater halfway splits the wire.
     set root [[$block findInst clk_east] findITerm A]
     lassign [[[$root getNet] getFirstOutput] getAvgXY] found feed_x feed_y
@@ -132,7 +132,7 @@ if {$failing} {
     insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins clk_east/A] \
         -location [list [expr {($feed_x + $root_x) / 2.0 / $dbu}] [expr {($feed_y + $root_y) / 2.0 / $dbu}]] \
         -buffer_name clk_east_repeater -net_name clk_east_repeater
-    [[[$block findInst clk_east_repeater] findITerm Y] getNet] setSigType CLOCK
+    [$root getNet] setSigType CLOCK
 
     repair_design
     eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
