@@ -943,6 +943,10 @@ With the tile's 0.93% the two levels come to about 2.2% of the 3%.
 The M7 pitch also puts a strap pair in the west strip wherever its edge falls.
 pdngen packs the V6 and V7 cuts closer than the 45 nm rule, and the V8 cuts
 tighter than allowed, so every connection from M6 up is given its cut pitch.
+The stacks from the M2 rails up to the M7 straps take two cuts a rail.
+Sized to the strap's full width, their M3 pads closed 13 of the 15 M3 tracks
+under every strap on every row, and the top's first routes stalled on M3
+shorts against them (runs, Top level routing).
 
 
 Scan

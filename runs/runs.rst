@@ -163,3 +163,39 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - n/a
      - 4,855.5
+   * - top_cts_views
+     - top rebuilt from synthesis on tile views with wires (runs, Tile timing views), clock tree
+     - 5_cts
+     - +2.3
+     - 0.0
+     - +5.6
+     - n/a
+     - n/a
+     - 4,772.7
+   * - top_route2
+     - top route on those views, global route then 24 passes of detailed route
+     - 6_route
+     - -68.8 (GR)
+     - -5,418.9 (GR)
+     - -19.7 (GR)
+     - 0
+     - 49
+     - 4,809.9
+   * - top_route3
+     - as top_route2 with two cuts per rail in the M2-M7 stacks (runs, Top level routing)
+     - 6_route
+     - -52.7 (GR)
+     - -4,405.2 (GR)
+     - -9.6 (GR)
+     - 0
+     - 0
+     - 4,789.4
+   * - top_final3
+     - top_route3 extracted
+     - 6_final
+     - -19.0
+     - -336.1
+     - +1.7
+     - n/a
+     - 0
+     - 4,789.4
