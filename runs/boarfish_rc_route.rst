@@ -125,3 +125,32 @@ Nothing else changed, so placement and the clock tree came out as before.
    * - 6
      - 158
      - 2
+   * - 7
+     - 133
+     - 0
+   * - last
+     - 49 after pass 23
+     - 0 after pass 7
+
+The third run's detailed route took 30 minutes on eight threads, against 74
+for the second, and left no marker.
+On global-route parasitics it read setup -52.7 ps (TNS -4.4 ns) and hold
+-9.6 ps at FF after its hold repair (155 buffers).
+Extracted, the final stage reads:
+
+======================== ========== ==========
+Figure                   SS         FF
+======================== ========== ==========
+Setup WNS                -19.0 ps   +253.8 ps
+Setup TNS                -336.1 ps  0
+Hold WNS                 +8.8 ps    +1.7 ps
+======================== ========== ==========
+
+The setup misses are all inside the final combiners, from ``ef2`` into the
+product registers ``ab3`` and ``ac3``, and are left to the ECO stage with the
+hold margin at FF.
+A sign-off run of this database (without bench, coverage and mutants) passed
+DRC in 800 s, static IR drop, power, equivalence, the RTL comparison, gate
+simulation, structure, LVS and routing, and failed slack and slew, which the
+ECO stage takes up (Top level ECO).
+The static drop passed its 2% share with the two-cut stacks.

@@ -107,8 +107,7 @@ foreach line $before {
 }
 
 # Repair and reroute
-# Fill comes out first so that repair has room. Wires are destroyed only on nets whose pins
-# changed or moved, and the router then joins them to the wiring that stayed.
+# Fill comes out first so that repair has room.
 set rerouted 0
 set index 0
 if {$failing} {
@@ -135,8 +134,25 @@ if {$failing} {
     [$root getNet] setSigType CLOCK
 
     repair_design
+    # Setup may also take SLVT twins of the cells that the flow uses, which sizing alone left
+    # 5.9 ps short in the final combiners.
+    set twins {}
+    foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $dont_use {
+            if {![regexp {^\*_ASAP7_75t_[A-Z]+$} $pattern] && [string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend twins $cell
+        }
+    }
+    unset_dont_use $twins
     eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal
+    set_dont_use $twins
     eco_repair repair_hold -hold_margin $hold_margin -setup_margin 0
 
     # Leftover hold endpoints
@@ -151,18 +167,25 @@ if {$failing} {
     }
 
     # Reroute
+    # Routing only the changed nets stopped in its third pass on a pin of an untouched net that
+    # had no access point left (DRT-1231). The whole top is routed again from fresh global
+    # routes instead, as in the route stage.
     detailed_placement
     set end [net_pins $block]
     dict for {name terms} $end {
         if {![dict exists $start $name] || [dict get $start $name] ne $terms} {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
             incr rerouted
         }
     }
-    global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    pin_access
+    global_route -congestion_report_file $reports_dir/eco_congestion.rpt
     set_thread_count $::env(THREADS_ROUTE)
     detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter $route_passes -verbose 1
     set_thread_count $::env(THREADS)
@@ -193,7 +216,7 @@ set channel [open $reports_dir/eco_summary.txt a]
 puts $channel [format "%-22s %d" repaired $failing]
 puts $channel [format "%-22s %d" route_markers $route_markers]
 puts $channel [format "%-22s %d" hold_pin_buffers $index]
-puts $channel [format "%-22s %d" nets_rerouted $rerouted]
+puts $channel [format "%-22s %d" nets_changed $rerouted]
 puts $channel [format "%-22s %d" drc_markers $markers]
 close $channel
 if {$markers > 0} {
