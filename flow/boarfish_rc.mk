@@ -83,6 +83,13 @@ $(eval $(call top_stream,7_eco))
 $(TOP)/6_final.png: $(TOP)/6_final.gds scripts/save_image.py
 	klayout -b -r scripts/save_image.py -rd design=$(TOP)/6_final.def -rd image=$@ -rd lefs="$(TOP_LEFS)"
 
+# Picture of the top's final layout, tiles included, on M2 to M6 (doc/images/boarfish_rc.png)
+$(TOP)/7_eco_gds.png: $(TOP)/7_eco.gds scripts/gds_image.py
+	klayout -b -r scripts/gds_image.py -rd gds=$< -rd image=$@ -rd layers="20 30 40 50 60"
+
+.PHONY: top-image
+top-image: $(TOP)/7_eco_gds.png
+
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-eco check-floorplan
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb

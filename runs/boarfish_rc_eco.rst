@@ -1,0 +1,60 @@
+Top level ECO
+=============
+
+``flow/boarfish_rc/eco.tcl`` (``make top-eco``) repairs the routed top on the
+final stage's extraction and routes it again.
+It reads the SPEF before the SDC, as sign-off does, so that the port budgets
+refer to the same register.
+The first database it ran on is the third route (Top level routing), whose
+sign-off trial failed only slack and slew.
+
+What the trial found
+--------------------
+
+A sign-off run of ``6_final`` gave these misses, besides the crossings and
+tied AXI ports that the configuration had not listed yet::
+
+    fail setup/func/SS: -0.019036 ns (at least 0), u_fc0.ef2[0]_reg/QN to u_fc0.ab3[16]_reg/D; 55 of 13053 endpoints miss
+    fail hold/func/FF: -4.7e-05 ns (at least 0), in1_valid to u_cfg.window[4]_reg/D; 1 of 12935 endpoints miss
+    fail hold/shift/SS: -0.093231 ns (at least 0), scan_in[65] to u_cfg.addr_q[9]_reg/SI; 3 of 13005 endpoints miss
+    fail slew/func/SS: 19 pins over; worst input8512/A 0.3524 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst clk_east/A 0.3232 ns (at most 0.32)
+
+The shift-mode hold misses are on the chain heads of the top's own chains.
+The functional SDC holds the scan inputs still, so no stage had timed their
+hold, and the chain head behind the configuration copy's clock gate sits
+107 ps later in the tree than the register that the port budgets refer to.
+The stage now gives the scan inputs the shift SDC's minimum input delay for
+its own session, and repairs them with the rest.
+
+The east strip's clock root hangs on the trunk (Top level clock tree), and
+its feed wire of about 290 um reached the 320 ps slew limit at the root.
+The stage puts a BUFx16f repeater halfway along it.
+The slew misses at SS are input buffers behind HB4xp67 delay cells, which
+``repair_design`` takes up.
+
+Tool problems on the way
+------------------------
+
+Each of these stopped a run of the stage, in this order:
+
+============================================ =====================================================
+Seen                                         Change
+============================================ =====================================================
+``RSZ-0074`` in ``repair_timing``, on a net  setup repair by sizing and pin swaps only, and a net
+whose global route reached 2 of its 3 loads  that stops a repair is held with its cells
+signal 11 in ``UnbufferMove``, inside        ``-skip_buffer_removal``
+``stitchTrees``
+signal 11 in ``GlobalRouter::addDirtyNet``   the incremental global route is opened before any
+on a pin swap, with no global route open     edit
+``insert_buffer`` named the repeater         the repeater is found through the net it drives
+``clk_east_repeater11133``
+``DRT-1231`` (``access_rdata[2]_reg/SI`` has  the whole top is routed again from fresh global
+no access point) in the third pass of        routes, as in the route stage
+routing only the changed nets
+============================================ =====================================================
+
+In the run that reached ``DRT-1231``, sizing (131 cells up, 238 pin swaps)
+took setup from -19.0 ps to -5.9 ps on placement estimates and stopped
+(``RSZ-0062``), and hold repair added 111 buffers for 423 endpoints.
+Setup repair may now also use the SLVT twins of the flow's cells.
