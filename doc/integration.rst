@@ -276,37 +276,21 @@ Open items
 
    * - Item
      - State
-   * - Top-level layout
-     - The top's flow ends at placement. There is no make target for its
-       clock tree, routing, final views or GDS, and the ``signoff-top`` target
-       names a ``top-final`` target that does not exist yet, so
-       ``make signoff`` stops there.
-   * - Top-level views
-     - No GDS, LEF, Liberty, routed netlist or SPEF of ``boarfish_rc`` is
-       written yet.
-   * - Tile views
-     - The Liberty models are written with parasitics estimated from
-       placement, even from the routed tile.
-   * - Top sign-off inputs
-     - The top's sign-off configuration takes the tile's GDS from the final
-       stage (``6_final.gds``), while the tile is signed off on its ECO stage.
-   * - Constraints
-     - All four SDC files source the installed sign-off tool's
-       ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they can be
-       read only where that tool is installed.
    * - Top timing
-     - The top placement, with ideal clocks, misses setup by 7.9 ps inside
-       the final combiners; the clock tree and routing of the top are not
-       built yet.
-   * - Clock insertion
-     - The top's tree is not built, so the 595 ps limit has been checked
-       only for the tile's 250 ps share (234.8 ps at SS).
-   * - Tile IR drop
-     - A static analysis of the placed tile at TT with 20% input activity
-       reads 0.93% against its 1% share.
-   * - Own checks
-     - The scan shift, clock insertion and flat timing checks read the final
-       netlists and parasitics of both levels, so they cannot pass until the
-       top is routed.
+     - After its ECO the top misses setup by 9.0 ps at SS inside the final
+       combiners and hold by 9.9 ps at FF on 73 input port registers, and its
+       input registers sit 58.7 ps after the mean clock arrival, over the
+       47.2 ps port skew limit (runs, Top level ECO).
+       The input port budgets therefore do not hold yet.
+   * - Slew
+     - 20 input buffer pins of the top reach up to 353 ps at SS against
+       320 ps, behind hold delay cells.
+   * - Sign-off
+     - The tile passes.
+       The top fails slack, clocks and electrical, each listed in
+       ``signoff/pending``.
+   * - Constraints
+     - The SDC files in ``constraints/`` source the installed sign-off tool's
+       ``/opt/signoff/sdc.tcl``; the hand-off SDC files do not.
    * - Test views
      - No scan DEF or test protocol file is written.

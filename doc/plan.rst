@@ -694,13 +694,15 @@ We split it as below.
 ================================================== ======= =============================
 Part                                               Budget  Now
 ================================================== ======= =============================
-Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  290.6 ps (top clock tree)
+Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  296.4 ps (top after its ECO)
 Tile tree, tile ``clk`` pin to any flop            250 ps  236.7 ps (tile after its ECO)
 Margin                                             45 ps
 ================================================== ======= =============================
 
-The figures in the last column are from the flows' own placement estimates.
-The flat check on the final layouts (Sign-off) is the one that counts.
+The top's figure is the flow's own, on extracted parasitics.
+The flat check on both final layouts (``make check-clock-insertion``) reads
+542.3 ps at SS from the ``clk`` pin to the latest flop, tiles included,
+against the 595 ps limit.
 
 The top tree is a trunk from the ``clk`` pin on the south edge, up through the
 gap between south tiles 3 and 4 to the middle channel, and a balanced tree
@@ -875,11 +877,15 @@ their functional bounds.
 Where it stands
 ~~~~~~~~~~~~~~~
 
-The tile meets setup at +14.2 ps (SS) and +103.4 ps (FF) and hold at
-+17.1 ps (SS) and +6.6 ps (FF) after the clock tree (runs, Tile clock tree).
-The top placement, with ideal clocks, misses setup by 7.9 ps inside the
-final combiners (``u_fc0.f1`` to ``u_fc0.ef2``), with a total of -134 ps
-(build/boarfish_rc placement at the commit that added the top-level flow).
+The tile meets setup at +27.9 ps and hold at +3.2 ps in its sign-off run on
+the routed tile after its ECO (runs, Tile sign-off).
+The routed top after its ECO misses setup by 9.0 ps inside the final
+combiners (``u_fc1.ef2`` to ``u_fc1.ac3``), hold by 9.9 ps at FF on 73 input
+port registers, and the port register skew limit by 11.5 ps at SS (runs, Top
+level ECO).
+The hold and skew misses come from the ECO's repeater on the east strip's
+clock feed, which moved the mean clock arrival that the port budgets refer
+to.
 The output registers are moved next to their pins after global placement,
 and the occupancy counters take a copy of the output valid carried west in
 two registers, which removed misses of 55 ps and 99 ps on those paths.

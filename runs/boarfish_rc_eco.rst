@@ -58,3 +58,57 @@ In the run that reached ``DRT-1231``, sizing (131 cells up, 238 pin swaps)
 took setup from -19.0 ps to -5.9 ps on placement estimates and stopped
 (``RSZ-0062``), and hold repair added 111 buffers for 423 endpoints.
 Setup repair may now also use the SLVT twins of the flow's cells.
+
+Result
+------
+
+The run that reached the end repaired on the third route's extraction, put
+the repeater in, and routed the whole top again from fresh global routes.
+Sizing with SLVT twins (203 cells) took setup from -19.0 ps
+to +0.1 ps on placement estimates of the changed nets, and hold repair added
+111 buffers for 423 endpoints, which included the scan inputs' chain heads.
+Detailed route reached no marker after 7 passes.
+The figures below are the stage's own report (SS and FF in one session) and
+a whole ``signoff run signoff/boarfish_rc.toml`` on ``7_eco``, which gave
+SIGNOFF FAIL with 26 checks passed and slack, clocks, electrical and record
+failed (record only for want of the top's row in ``runs/signoff.csv``).
+
+============================== ============== ============== ==================
+Figure                         6_final        7_eco (stage)  7_eco (sign-off)
+============================== ============== ============== ==================
+Setup WNS at SS                -19.0 ps       -9.0 ps        -9.0 ps
+Setup TNS at SS                -336.1 ps      -42.1 ps       -42.2 ps
+Hold WNS at FF                 +1.7 ps        -20.6 ps       -9.9 ps
+Shift hold at SS               -93.2 ps                      passes
+Slew over 320 ps               19 (SS) + 1    20 pins        20 pins at SS
+Port register skew at SS       passes                        58.7 ps
+Top flops, mean arrival at SS  512.2 ps       491.2 ps
+Earliest top flop at SS        449.1 ps       411.9 ps
+============================== ============== ============== ==================
+
+The stage reads hold 11 ps worse than sign-off.
+The two pick the register that the port budgets refer to at different
+times, the stage before the repeater went in and sign-off on the final
+layout (``u_fc1.tag2[16]_reg`` at FF, in the east strip), and the stage
+times both corners in one session.
+We have not traced the difference further.
+
+The repeater fixed the east root's slew and sped up the east strip, which
+holds half of the top's flops, and that moved the mean clock arrival of the
+top's flops 21 ps earlier.
+Every input delay refers to that mean, so the input port registers in the
+west strip, whose clock did not move, lost that much hold and now sit 59 ps
+after the mean, over the 47 ps port skew limit.
+In ``6_final`` the slew misses were 19 input buffer pins at SS and the east
+root (``clk_east/A``, 323 ps) at TT and FF.
+The 20 slew misses left are input buffers driven by HB4xp67 delay cells that hold
+repair put in front of them, which ``repair_design`` cannot resize.
+
+What is open
+------------
+
+A second ECO round on this database's own extraction is the next step:
+delay buffers at the repeater so that the east strip keeps its arrival, a
+buffer after each delay cell that drives an input buffer, and sizing for the
+16 setup endpoints, rerouted with the clock nets' wires kept.
+Each miss stands in ``signoff/pending``.

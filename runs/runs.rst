@@ -199,3 +199,21 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 4,789.4
+   * - top_eco
+     - top ECO on top_final3: sizing with SLVT twins, hold repair, east feed repeater, whole top routed again
+     - 7_eco
+     - -9.0
+     - -42.1
+     - -20.6
+     - n/a
+     - 0
+     - 4,832.2
+   * - boarfish_rc_signoff
+     - top sign-off on the ECO database
+     - SIGNOFF FAIL (slack, clocks, electrical, record)
+     - -9.0
+     - -42.2
+     - -9.9
+     - n/a
+     - 0
+     - 4,749.8
