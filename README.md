@@ -21,10 +21,13 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Targets and results
 
 The figures are from the frozen RTL (a21cf7e).
-The tile's are from its sign-off run on the flow at 498f40a, and the top's
-from `signoff run signoff/boarfish_rc.toml` and `make own-checks` on the
-top built by the flow at commit c9acc86 to 2e5d801 (`7_eco`, see
-runs/boarfish_rc_eco).
+The tile's are from its sign-off run on the flow at 498f40a.
+The top was built by make in a clean clone, each stage at the commit current
+when it ran (synthesis to route at d0c7bfe and f4733b3, final at f4733b3,
+ECO at 7640c78, see runs/boarfish_rc_eco), and its figures are from
+`signoff run signoff/boarfish_rc.toml` and `make own-checks` on that
+`7_eco`.
+At 55a7821 make finds every stage of both levels up to date.
 "Open" means not met; each open item stands in `signoff/pending` and in the
 section below.
 
