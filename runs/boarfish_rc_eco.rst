@@ -67,11 +67,14 @@ the repeater in, and routed the whole top again from fresh global routes.
 Sizing with SLVT twins (203 cells) took setup from -19.0 ps
 to +0.1 ps on placement estimates of the changed nets, and hold repair added
 111 buffers for 423 endpoints, which included the scan inputs' chain heads.
-Detailed route reached no marker after 7 passes.
+Detailed route reached no marker after 6 passes (12,020, 2,280, 2,294, 105,
+2, 0).
 The figures below are the stage's own report (SS and FF in one session) and
 a whole ``signoff run signoff/boarfish_rc.toml`` on ``7_eco``, which gave
 SIGNOFF FAIL with 26 checks passed and slack, clocks, electrical and record
 failed (record only for want of the top's row in ``runs/signoff.csv``).
+Run again with the misses in ``signoff/pending`` and ``--record``, it gave
+SIGNOFF OPEN with the same 26 checks passed and wrote the top's row.
 
 ============================== ============== ============== ==================
 Figure                         6_final        7_eco (stage)  7_eco (sign-off)
@@ -97,12 +100,13 @@ The repeater fixed the east root's slew and sped up the east strip, which
 holds half of the top's flops, and that moved the mean clock arrival of the
 top's flops 21 ps earlier.
 Every input delay refers to that mean, so the input port registers in the
-west strip, whose clock did not move, lost that much hold and now sit 59 ps
-after the mean, over the 47 ps port skew limit.
+west strip, whose clock path the repeater did not touch, lost hold and now
+sit 59 ps after the mean, over the 47 ps port skew limit.
 In ``6_final`` the slew misses were 19 input buffer pins at SS and the east
 root (``clk_east/A``, 323 ps) at TT and FF.
-The 20 slew misses left are input buffers driven by HB4xp67 delay cells that hold
-repair put in front of them, which ``repair_design`` cannot resize.
+The 20 slew misses left are input buffers driven by HB4xp67 delay cells
+that hold repair put in front of them, which ``repair_design`` cannot
+resize.
 
 What is open
 ------------
