@@ -50,7 +50,7 @@ section below.
 | Static IR drop | <= 3% per rail | sign-off `ir` passes its 1% share | sign-off `ir` passes its 2% share | runs/rc_tile_signoff, build/signoff/boarfish_rc |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
 | Cells | about 335,000 placed | 22,163 per tile after routing | 38,441 after routing; 393,049 in all (20,209 and 35,208 placed, 358,552) | `make check-cell-total`, runs/sizing |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open (signoff/pending); record written to runs/signoff.csv | runs/rc_tile_signoff, runs/boarfish_rc_eco |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF OPEN: 27 checks pass, record included; slack, clocks and electrical open (signoff/pending) | runs/rc_tile_signoff, runs/boarfish_rc_eco |
 
 ## What is closed and what is open
 
@@ -97,6 +97,9 @@ Open (each in `signoff/pending`):
   Every stage of both levels has been built by make from committed files, the
   top's in a clean clone of this repository with the tile taken from the
   cached build.
+  On that build `make signoff` runs both sign-offs (SIGNOFF PASS rc_tile,
+  SIGNOFF OPEN boarfish_rc with 27 checks passed) and every own check, and
+  fails on `check-flat-timing` alone.
 * Two top-level mutants survive (runs/mutants.rst).
 
 ## Running it
