@@ -123,7 +123,41 @@ set_io_pin_constraint -pin_names {out0_*} -region right:[join $north_rows -]
 set_io_pin_constraint -pin_names {out1_*} -region right:[join $south_rows -]
 set axi_end [expr {$row_x - $tile_gap / 2}]
 set_io_pin_constraint -pin_names {s_axi_*} -region bottom:0-$axi_end
-set_io_pin_constraint -pin_names {aresetn scan_* test_mode} -region bottom:$axi_end-$die_width
+# A tile's scan pins sit in the middle of its channel edge. Left to the pin placer, the top's
+# pins for them landed under the tiles, so that each wire ran 34 um along the die edge, up a gap
+# and back along the channel, and the scan inputs' slew reached 353 ps at SS against the kit's
+# 320 ps. Each tile's scan ports are held under a gap beside it instead, where the wire can run
+# straight up the gap on M5 to the channel: a north tile's under the gap to its west and a south
+# tile's under the gap to its east, so that each gap takes two tiles' ports and the end gaps
+# three. Pins keep 0.3 um from the tiles.
+set gap_ports {}
+for {set stage 0} {$stage < 8} {incr stage} {
+    foreach {pipe gap} [list 0 [expr {max($stage - 1, 0)}] 1 [expr {min($stage, 6)}]] {
+        foreach iterm [[$block findInst u_tile_p${pipe}_s$stage] getITerms] {
+            if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+                foreach bterm [[$iterm getNet] getBTerms] {
+                    dict lappend gap_ports $gap [$bterm getName]
+                }
+            }
+        }
+    }
+}
+# The rest of the scan ports, the top's own chains', go east of the west strip with the other
+# test ports.
+set tile_scan_ports [concat {*}[dict values $gap_ports]]
+set test_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(aresetn|test_mode|scan_)} $name] && $name ni $tile_scan_ports} {
+        lappend test_ports $name
+    }
+}
+set_io_pin_constraint -pin_names $test_ports -region bottom:$axi_end-$die_width
+dict for {gap ports} $gap_ports {
+    set gap_start [expr {$row_x + $gap * $tile_pitch + $tile_width + 0.3}]
+    set gap_end [expr {$row_x + ($gap + 1) * $tile_pitch - 0.3}]
+    set_io_pin_constraint -pin_names $ports -region bottom:$gap_start-$gap_end
+}
 # aclk is held to the first 4 um east of the west strip. Left to the pin placer it landed 320 um
 # east of its slave, under the south tiles, where its tree can place no buffer before the strip.
 set_io_pin_constraint -pin_names {aclk} -region bottom:$axi_end-[expr {$axi_end + 4}]
