@@ -35,7 +35,6 @@ if {[info exists ::env(ODB)]} {
         error "a database holds the tiles as blocks, so only the tile is read from one"
     }
     read_db $::env(ODB)
-    read_sdc $sdc_file
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -77,7 +76,6 @@ if {[info exists ::env(ODB)]} {
         read_verilog $netlist
     }
     link_design -no_black_boxes $level
-    read_sdc $sdc_file
 
     # A tile's SPEF names its nets from the tile's top, so it is read once for each instance.
     set tiles {}
@@ -129,5 +127,74 @@ if {[info exists ::env(ODB)]} {
         error "[llength $unannotated] driver pins have no parasitics, first [lindex $unannotated 0]"
     }
     set parasitics "SPEF, [llength $tiles] tile instances"
+}
+
+# Constraints
+# The SDC's port delays count from the register nearest the mean clock arrival, which it picks
+# while it is read, so it is read after the parasitics, as sign-off reads it. Sign-off of the top
+# times the tiles from their models and picks among the top's own registers. Flat, the tiles'
+# flops would join the mean and a tile flop would become the reference, later than the top's,
+# so that every input path read tighter than the block's budget. The port delays therefore keep
+# the top's reference: the top's own register nearest the mean arrival of the top's own
+# registers at this corner.
+proc top_reference {clock} {
+    global top_references
+    if {[dict exists $top_references $clock]} {
+        return [dict get $top_references $clock]
+    }
+    set pins {}
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {![regexp {^u_tile_p\d_s\d/} [get_full_name $pin]]} {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]
+                    || abs($late) > 1e6} {
+                error "no $clock arrival at [get_full_name $pin]"
+            }
+            lappend pins $pin
+            lappend arrivals [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $pins]} {
+        error "no register of the top's own on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set best {}
+    foreach pin $pins arrival $arrivals {
+        set distance [expr {abs($arrival - $mean)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list [get_full_name $pin] $distance]
+        }
+    }
+    puts [format "port reference for %s: %s, %.1f ps from the mean of %d registers (%.1f ps)" \
+        $clock [lindex $best 0] [lindex $best 1] [llength $pins] $mean]
+    dict set top_references $clock [lindex $best 0]
+    return [lindex $best 0]
+}
+proc keep_top_reference {command args} {
+    set index [lsearch -exact $args -reference_pin]
+    if {$index >= 0} {
+        set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+        lset args [expr {$index + 1}] [get_pins [top_reference $clock]]
+    }
+    sdc_$command {*}$args
+}
+set top_references {}
+if {$level eq "boarfish_rc"} {
+    foreach command {set_input_delay set_output_delay} {
+        rename $command sdc_$command
+        interp alias {} $command {} keep_top_reference $command
+    }
+}
+read_sdc $sdc_file
+if {$level eq "boarfish_rc"} {
+    foreach command {set_input_delay set_output_delay} {
+        interp alias {} $command {}
+        rename sdc_$command $command
+    }
+    if {![dict size $top_references]} {
+        error "the SDC set no port delay from a reference register"
+    }
 }
 puts "$level $mode $corner: $sdc_file, parasitics $parasitics"
