@@ -303,6 +303,20 @@ foreach strip {west east} points {{clk_tap_0 clk_channel_0_1 clk_channel_west cl
     dict set hangs $strip [lindex $best 0]
 }
 
+# Feed repeaters
+# A strip on the trunk is fed over a wire of about 290 um. Once extracted, its slew at the
+# strip root's input was 329 ps at SS, over the kit's 320 ps limit. A repeater halfway along it
+# splits the wire, before the channel tree is delayed against the strip.
+foreach strip [dict keys [dict filter $hangs value trunk]] {
+    set root [[$block findInst clk_$strip] findITerm A]
+    set feed_net [$root getNet]
+    lassign [[$feed_net getFirstOutput] getAvgXY] found feed_x feed_y
+    lassign [$root getAvgXY] found root_x root_y
+    $root disconnect
+    $root connect [add_buffer clk_${strip}_repeater $clock_root_buffer \
+        [expr {($feed_x + $root_x) / 2.0 / $dbu}] [expr {($feed_y + $root_y) / 2.0 / $dbu}] $feed_net]
+}
+
 # Tile delay
 # The whole channel tree is delayed until every strip on the trunk is level with the tiles, or
 # until the tile pins reach the top tree's share of the insertion, whichever comes first.
