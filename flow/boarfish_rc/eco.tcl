@@ -6,6 +6,10 @@ source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
 load_top_stage $build_dir/6_final.odb 0
 set hold_buffer BUFx2_ASAP7_75t_L
+# Setup is repaired 10 ps beyond the SDC's uncertainty, because the reroute from fresh global
+# routes took the final combiners' worst path from +0.1 ps on the repair's parasitics to -9.0 ps
+# once extracted.
+set eco_setup_margin 10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -122,17 +126,6 @@ if {$failing} {
     # its extraction.
     estimate_parasitics -placement
     read_parasitics $build_dir/6_final.spef
-    # East strip feed
-    # The east strip's clock root hangs on the trunk about 290 um away, and the slew at its input
-    # reached the kit's 320 ps limit at TT and FF. A repeater halfway splits the wire.
-    set root [[$block findInst clk_east] findITerm A]
-    lassign [[[$root getNet] getFirstOutput] getAvgXY] found feed_x feed_y
-    lassign [$root getAvgXY] found root_x root_y
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins clk_east/A] \
-        -location [list [expr {($feed_x + $root_x) / 2.0 / $dbu}] [expr {($feed_y + $root_y) / 2.0 / $dbu}]] \
-        -buffer_name clk_east_repeater -net_name clk_east_repeater
-    [$root getNet] setSigType CLOCK
-
     repair_design
     # Setup may also take SLVT twins of the cells that the flow uses, which sizing alone left
     # 5.9 ps short in the final combiners.
@@ -150,7 +143,7 @@ if {$failing} {
         }
     }
     unset_dont_use $twins
-    eco_repair repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning \
+    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal
     set_dont_use $twins
     eco_repair repair_hold -hold_margin $hold_margin -setup_margin 0
