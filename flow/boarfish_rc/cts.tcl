@@ -340,10 +340,19 @@ detailed_placement
 # plus the tile's mean insertion: first for the strips' flops on the builder's tree against all
 # tiles, then for each column's channel flops against its two tiles. An early branch gets
 # buffers between its source net and its root until it is within half a buffer's delay.
+# A strip that is late against the tiles however it hangs sets the level for the other, since
+# the port budgets and the port skew limit count from the mean arrival of the top's own flops:
+# with the west strip 31 ps late and the east strip level with the tiles, the input port
+# registers sat 59 ps after that mean, against a limit of 47 ps.
+set strip_level 0
+foreach strip {west east} {
+    set strip_level [expr {min($strip_level, [strip_error $strip])}]
+}
 set strip_errors {}
 foreach strip {west east} {
     set feed [[$block findInst clk_${strip}_feed] findITerm A]
-    lappend strip_errors [balance [list $feed] [$feed getNet] [list strip_error $strip]]
+    lappend strip_errors [balance [list $feed] [$feed getNet] \
+        [list apply {{strip level} {expr {[strip_error $strip] - $level}}} $strip $strip_level]]
 }
 set column_errors {}
 foreach stage [lsort -integer [dict keys $columns]] {
@@ -371,6 +380,7 @@ free_test_inputs
 estimate_parasitics -placement
 write_summary $reports_dir/cts_before_repair.txt [corner_timing $analysis_corners] \
     [list [format "%-22s %s" strip_hangs $hangs] \
+        [format "%-22s %.1f" strip_level_ps $strip_level] \
         [format "%-22s %s" strip_balance_ps [lmap error $strip_errors {format %.1f $error}]] \
         [format "%-22s %s" column_balance_ps [lmap error $column_errors {format %.1f $error}]] \
         [format "%-22s %d" delay_buffers $delay_buffers]]
