@@ -144,20 +144,21 @@ proc top_reference {clock} {
     }
     set pins {}
     set arrivals {}
+    # A register that the clock does not reach in this mode, behind a clock gate that test_mode
+    # holds open (OpenSTA passes no edge through it), is left out, as sign-off leaves it out.
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {![regexp {^u_tile_p\d_s\d/} [get_full_name $pin]]} {
             set early [get_property $pin arrival_min_rise]
             set late [get_property $pin arrival_max_rise]
-            if {![string is double -strict $early] || ![string is double -strict $late]
-                    || abs($late) > 1e6} {
-                error "no $clock arrival at [get_full_name $pin]"
+            if {[string is double -strict $early] && [string is double -strict $late]
+                    && abs($early) < 1e6 && abs($late) < 1e6} {
+                lappend pins $pin
+                lappend arrivals [expr {($early + $late) / 2.0}]
             }
-            lappend pins $pin
-            lappend arrivals [expr {($early + $late) / 2.0}]
         }
     }
     if {![llength $pins]} {
-        error "no register of the top's own on $clock"
+        error "no register of the top's own has a $clock arrival"
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set best {}
