@@ -602,10 +602,21 @@ Ports                               Edge   Layer  Position
 ``s_axi_*``                         south  M5     below the west strip
 ``clk``, ``rst_n``                  south  M5     below the gap between south tiles 3 and 4 (x = 315.2 um)
 ``aclk``                            south  M5     within 4 um east of the west strip
-``aresetn``, ``scan_*``,            south  M5     east of the west strip, placed by the pin placer
-``test_mode``
+``scan_in[63:0]``,                  south  M5     below the gap beside each port's tile: a north tile's
+``scan_out[63:0]``                                to its west, a south tile's to its east
+``aresetn``, ``scan_en``,           south  M5     east of the west strip, placed by the pin placer
+``scan_in[69:64]``,
+``scan_out[69:64]``, ``test_mode``
 ``VDD``, ``VSS``                    top    M9     every M9 strap, full height
 =================================== ====== ====== ========================================================
+
+A tile's scan pins sit in the middle of its channel edge, and the gaps hold
+no rows, so a tile chain's input buffer stands in the channel.
+Placed freely, the top's pins for the tile chains went under the tiles, and
+each wire ran about 34 um along the die edge, up a gap and back along the
+channel, and the scan inputs' slew reached 353 ps at SS against the kit's
+320 ps.
+Below a gap, the wire runs straight up the gap to the channel.
 
 Gaps, channel and strips
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,12 +737,23 @@ Each strip has a root buffer at the centre of its flops and a tree of its own
 below it, and is fed from the point of the channel tree that leaves it early
 enough to be balanced by delay buffers alone.
 The final combiners' tree is about 300 ps deep, so no point of the channel
-tree is early enough for the east strip, and it hangs on the trunk.
+tree is early enough for the east strip, and it hangs on the trunk, about
+290 um from its root.
+A repeater halfway along that feed keeps the slew at the root's input within
+the kit's 320 ps; the unsplit feed reached 329 ps at SS once extracted.
 The channel tree is then delayed until the tile pins reach the top tree's
-300 ps, and the east strip stays about 30 ps late against the tile flops.
-The late capture gives the paths from tile 7 into the final combiners that
-much more setup time and takes it from their hold margin, which hold repair
-makes up.
+300 ps.
+The west strip, on the tap of column 0, still lands about 31 ps late against
+the tile flops in the stage's estimate, and a strip that is late however it
+hangs sets the level of the other: the east strip gets delay buffers until it
+is level with the west strip.
+The port budgets and the port skew limit count from the mean arrival of the
+top's own flops, and with the east strip level with the tiles and the west
+strip late, the input port registers sat 59 ps after that mean, against a
+limit of 47.2 ps.
+Both strips therefore capture about 31 ps late against the tile flops.
+That gives the paths from tiles into the strips more setup time and takes it
+from their hold margin, which hold repair makes up.
 
 The tile's tree is built by ``flow/cts.tcl`` from LVT BUFx8, BUFx12f and
 BUFx16f with a BUFx16f root, in sink clusters of 40 within 60 um.
@@ -785,6 +807,10 @@ Both levels use a clock uncertainty of 28 ps for setup and 8 ps for hold, and
 a 5% derate (0.95 early, 1.05 late) on cell and net delays, in both modes.
 The tile repairs hold to 8 ps beyond the uncertainty, because hold inside the
 tile reads 4 to 6 ps worse in flat timing at the top than in the tile alone.
+The SDC files set no slew limit of their own, on clock paths or elsewhere:
+the kit's 320 ps on every pin and sign-off's 60 ps on clock pins at TT are the
+limits, and sign-off's ``electrical`` and ``clocks`` checks measure them, so
+the project has no clock-path slew check of its own.
 
 
 Timing budget

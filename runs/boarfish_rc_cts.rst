@@ -165,10 +165,70 @@ The tree itself was unchanged, so its figures are the same as above.
      - 83.1%
      - 74.7%
 
+Feed repeater and strip level
+-----------------------------
+
+The routed top's east feed, about 290 um of wire from the trunk to the east
+root, reached 329 ps of slew at SS at the root's input once extracted, over
+the kit's 320 ps (runs, Top level ECO).
+A repeater that the ECO stage put on it sped the east strip up by about
+39 ps, and the port register skew and input hold then failed, because the
+east strip holds half of the top's flops and the port budgets count from
+their mean arrival.
+The tree stage now puts the repeater halfway along the feed of a strip that
+hangs on the trunk, before the channel delay, and then takes the later of
+the two strips as the level for both: the east strip, now level with the
+tiles, gets delay buffers until it is level with the west strip, which is
+31 ps late whatever point of the channel tree it hangs on.
+
+The figures are the stage's own reports (``cts_before_repair.txt`` and
+``cts_summary.txt``, placement estimates) and the clock arrival of the input
+port registers (``pipe*``) and output registers (``out*``) against the mean
+of the top's own flops, each register at the middle of its early and late
+arrival, read on the stage's database in a session of our own.
+The first column is the tree of ``top_cts_views``, the second the
+same placement with the tile chains' scan pins under the gaps and both
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Repeater and strip level
+   * - Strip balance west / east (ps, + early)
+     - -30.8 / -27.5
+     - level -30.8; 0.0 / -5.0 from it
+   * - Delay buffers
+     - 59
+     - 61
+   * - Top flops early / late / mean at SS (ps)
+     - 491.8 / 629.0 / 557.2
+     - 483.6 / 628.5 / 551.6
+   * - Top flops early / late / mean at FF (ps)
+     - 290.9 / 409.1 / 345.5
+     - 286.3 / 389.4 / 333.5
+   * - Insertion at SS, ``clk`` pin to the latest flop (ps)
+     - 557.1
+     - 566.1
+   * - Input port registers from the mean, SS / FF (ps)
+     - -5.0 to +15.3 / -11.8 to +0.8
+     - -9.3 to +11.1 / -5.1 to +7.4
+   * - Output registers from the mean, SS / FF (ps)
+     - +11.9 to +21.0 / +17.0 to +36.3
+     - +16.3 to +25.3 / +10.0 to +29.3
+   * - Setup WNS SS / hold WNS FF after repair (ps)
+     - +2.3 / +5.6
+     - +2.3 / +5.6
+
+From this tree to the extracted ``6_final`` of the third route, the input
+port registers moved about 23 ps later against the mean at SS (+38.3 ps at
+most), part of it because the estimate read the unsplit east feed slow.
+
 Open points
 -----------
 
-The east strip is 33 ps and the west strip 29 ps late against the tile
-flops.
-A shallower tree under the final combiners' clock gates would let both meet
-the tiles without passing the 300 ps share.
+Both strips are about 31 ps late against the tile flops.
+A shallower tree under the final combiners' clock gates and a west strip fed
+from an earlier point would let both meet the tiles without passing the
+300 ps share.

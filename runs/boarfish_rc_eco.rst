@@ -102,17 +102,42 @@ top's flops 21 ps earlier.
 Every input delay refers to that mean, so the input port registers in the
 west strip, whose clock path the repeater did not touch, lost hold and now
 sit 59 ps after the mean, over the 47 ps port skew limit.
-In ``6_final`` the slew misses were 19 input buffer pins at SS and the east
-root (``clk_east/A``, 323 ps) at TT and FF.
-The 20 slew misses left are input buffers driven by HB4xp67 delay cells
-that hold repair put in front of them, which ``repair_design`` cannot
-resize.
 
-What is open
-------------
+What the first run got wrong
+----------------------------
 
-A second ECO round on this database's own extraction is the next step:
-delay buffers at the repeater so that the east strip keeps its arrival, a
-buffer after each delay cell that drives an input buffer, and sizing for the
-16 setup endpoints, rerouted with the clock nets' wires kept.
-Each miss stands in ``signoff/pending``.
+Read again with the layouts of ``6_final`` and ``7_eco`` and sessions of
+our own, three of the first run's premises did not hold.
+
+* The repair saw the repeater's two wires estimated from placement.
+  In a session that put the repeater in as the stage does, the east root's
+  output arrived at 240.9 ps at SS, 9 ps earlier than before the repeater
+  (249.9 ps, extracted); after the stage's route the extraction gave
+  211.3 ps, 39 ps earlier.
+  Hold repair therefore worked against a mean arrival about 16 ps later than
+  the one sign-off found.
+  The same estimate read the unsplit feed's wire delay 12% and its slew 13%
+  over the extraction of ``6_final``.
+* No point of the feed keeps the east strip's arrival at both corners with a
+  repeater alone: the removed wire delay is the same at SS and FF, and a
+  buffer's delay is not.
+  Placed at 0.89 of the feed in an estimate, the repeater held the root
+  within 6 ps at both corners with 300 ps of slew at its input.
+  That would only have kept the old balance, in which the east strip sat
+  near the west strip because both were about 30 ps late against the tiles.
+* The 20 slew misses are not behind delay cells.
+  Their input buffers are driven straight from twenty of the tile chains'
+  scan inputs (``scan_in[5]`` to ``scan_in[58]``), whose pins the pin placer
+  put under the tiles: each wire
+  ran about 34 um along the die edge below its tile, 73 um up the next gap
+  on M3 and about 31 um back along the channel to its input buffer, and the
+  SDC's BUFx2 driver gave 320 to 353 ps at the buffer.
+
+The fixes went to the stages where the causes lie (runs, Top level clock
+tree; plan, Pins): the tile chains' scan pins sit under the gaps, the clock
+tree stage puts the repeater on the east feed and levels the two strips, so
+that the route and final stages repair and extract with it, and the ECO
+stage no longer adds a repeater of its own.
+It also repairs setup to 10 ps beyond the uncertainty, because the reroute
+from fresh global routes took the final combiners' worst path from +0.1 ps
+on the repair's parasitics to -9.0 ps once extracted.
