@@ -10,6 +10,11 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # routes took the final combiners' worst path from +0.1 ps on the repair's parasitics to -9.0 ps
 # once extracted.
 set eco_setup_margin 10
+# Hold is repaired 12 ps beyond the uncertainty, 6 ps more than in the stages before, because
+# flat timing with the tiles' own netlists and parasitics read eight paths from tile 7 into the
+# final combiners at -2.1 ps at FF where this stage, on the tiles' timing views, had repaired
+# hold to +4.7 ps.
+set eco_hold_margin 12
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -104,7 +109,7 @@ if {$route_markers > 0} {
 foreach line $before {
     lassign $line name value
     if {[string match setup_wns* $name] && $value < 0
-            || [string match hold_wns* $name] && $value < $hold_margin
+            || [string match hold_wns* $name] && $value < $eco_hold_margin
             || [string match *violations $name] && $value > 0} {
         set failing 1
     }
@@ -146,13 +151,13 @@ if {$failing} {
     eco_repair repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal
     set_dont_use $twins
-    eco_repair repair_hold -hold_margin $hold_margin -setup_margin 0
+    eco_repair repair_hold -hold_margin $eco_hold_margin -setup_margin 0
 
     # Leftover hold endpoints
     # Hold repair can leave single endpoints below the margin (RSZ-0064), such as a port path
     # whose driver also feeds other flops. Each such pin gets a buffer of its own in front of it.
     foreach pin [all_registers -data_pins] {
-        if {[get_property $pin slack_min] < $hold_margin} {
+        if {[get_property $pin slack_min] < $eco_hold_margin} {
             insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
                 -buffer_name eco_hold_$index -net_name eco_hold_net
             incr index
