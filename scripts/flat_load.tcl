@@ -138,14 +138,20 @@ if {[info exists ::env(ODB)]} {
 # the top's reference: the top's own register nearest the mean arrival of the top's own
 # registers at this corner.
 proc top_reference {clock} {
-    global top_references
+    global top_references mode
     if {[dict exists $top_references $clock]} {
         return [dict get $top_references $clock]
     }
+    # In shift, test_mode holds the clock gates open, and OpenSTA passes no edge through a gate
+    # whose SE is held at 1, so the gated registers would have no arrival; sign-off times them.
+    # test_mode is freed while the reference is picked, as flat_timing.tcl frees it afterwards.
+    set freed [expr {$mode eq "shift"}]
+    if {$freed} {
+        unset_case_analysis [get_ports test_mode]
+    }
     set pins {}
     set arrivals {}
-    # A register that the clock does not reach in this mode, behind a clock gate that test_mode
-    # holds open (OpenSTA passes no edge through it), is left out, as sign-off leaves it out.
+    # A register that the clock does not reach is left out, as sign-off leaves it out.
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {![regexp {^u_tile_p\d_s\d/} [get_full_name $pin]]} {
             set early [get_property $pin arrival_min_rise]
@@ -156,6 +162,9 @@ proc top_reference {clock} {
                 lappend arrivals [expr {($early + $late) / 2.0}]
             }
         }
+    }
+    if {$freed} {
+        set_case_analysis 1 [get_ports test_mode]
     }
     if {![llength $pins]} {
         error "no register of the top's own has a $clock arrival"
