@@ -217,3 +217,39 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 4,749.8
+   * - top_cts4
+     - top rebuilt with the tile chains' scan pins under the gaps (plan, Pins), the east feed repeated and both strips levelled (runs, Top level clock tree)
+     - 5_cts
+     - +2.3
+     - 0.0
+     - +5.6
+     - n/a
+     - n/a
+     - 4,764.1
+   * - top_route4
+     - top_cts4 routed, 8 passes of detailed route
+     - 6_route
+     - -52.1 (GR)
+     - -4,220.7 (GR)
+     - -0.7 (GR)
+     - 0
+     - 0
+     - 4,811.9
+   * - top_final4
+     - top_route4 extracted; no slew miss left
+     - 6_final
+     - -18.2
+     - -487.6
+     - +0.5
+     - n/a
+     - 0
+     - 4,811.9
+   * - top_eco4
+     - top ECO on top_final4 in a trial clone, setup margin 10 ps, hold margin 6 ps (runs, Top level ECO)
+     - 7_eco
+     - +7.9
+     - 0.0
+     - +4.7
+     - n/a
+     - 0
+     - 4,814.5
