@@ -244,6 +244,9 @@ Chains           Clock        Flops
 ================ ============ =============================================
 
 No chain mixes clocks.
+The pins of chains 0 to 63 sit on the south edge below the gaps between the
+tiles, a north tile's below the gap to its west and a south tile's below the
+gap to its east; chains 64 to 69 have theirs east of the west strip.
 In the current layouts the longest chain holds 655 flops (top
 placement), so one load takes 655 shift cycles, about 3.3 us at 5 ns.
 
@@ -277,18 +280,15 @@ Open items
    * - Item
      - State
    * - Top timing
-     - After its ECO the top misses setup by 9.0 ps at SS inside the final
-       combiners and hold by 9.9 ps at FF on 73 input port registers, and its
-       input registers sit 58.7 ps after the mean clock arrival, over the
-       47.2 ps port skew limit (runs, Top level ECO).
-       The input port budgets therefore do not hold yet.
-   * - Slew
-     - 20 input buffer pins of the top reach up to 353 ps at SS against
-       320 ps, behind hold delay cells.
+     - After its ECO the top meets setup at SS by 7.4 ps and hold at FF by
+       7.7 ps in sign-off, and its port registers sit within 35.4 ps of the
+       mean clock arrival that the port budgets count from (limit 47.2 ps).
+       Flat timing across the hierarchy, with the tiles timed from their own
+       netlist and parasitics, passes in both modes at SS and FF (setup
+       +7.4 ps, hold +7.5 ps at FF).
    * - Sign-off
-     - The tile passes.
-       The top fails slack, clocks and electrical, each listed in
-       ``signoff/pending``.
+     - Both levels give SIGNOFF PASS in one ``make signoff`` from a clean
+       checkout.
    * - Constraints
      - The SDC files in ``constraints/`` source the installed sign-off tool's
        ``/opt/signoff/sdc.tcl``; the hand-off SDC files do not.

@@ -705,15 +705,18 @@ We split it as below.
 ================================================== ======= =============================
 Part                                               Budget  Now
 ================================================== ======= =============================
-Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  296.4 ps (top after its ECO)
+Top tree, ``clk`` pin to the 16 tile ``clk`` pins  300 ps  297.1 ps (top after its ECO)
 Tile tree, tile ``clk`` pin to any flop            250 ps  236.7 ps (tile after its ECO)
 Margin                                             45 ps
 ================================================== ======= =============================
 
 The top's figure is the flow's own, on extracted parasitics.
 The flat check on both final layouts (``make check-clock-insertion``) reads
-542.3 ps at SS from the ``clk`` pin to the latest flop, tiles included,
+567.5 ps at SS from the ``clk`` pin to the latest flop, tiles included,
 against the 595 ps limit.
+The latest flops are the top's own: both strips capture about 31 ps after
+the tile flops (below), so the top's part of the margin is used there, not
+in the tree to the tile pins.
 
 The top tree is a trunk from the ``clk`` pin on the south edge, up through the
 gap between south tiles 3 and 4 to the middle channel, and a balanced tree
@@ -905,13 +908,12 @@ Where it stands
 
 The tile meets setup at +27.9 ps and hold at +3.2 ps in its sign-off run on
 the routed tile after its ECO (runs, Tile sign-off).
-The routed top after its ECO misses setup by 9.0 ps inside the final
-combiners (``u_fc1.ef2`` to ``u_fc1.ac3``), hold by 9.9 ps at FF on 73 input
-port registers, and the port register skew limit by 11.5 ps at SS (runs, Top
-level ECO).
-The hold and skew misses come from the ECO's repeater on the east strip's
-clock feed, which moved the mean clock arrival that the port budgets refer
-to.
+The routed top after its ECO meets setup at +7.4 ps at SS and hold at
++7.7 ps at FF, and its port registers sit within 35.4 ps of the mean clock
+arrival (runs, Top level ECO).
+The first routed top missed setup, input hold, the port register skew limit
+and the slew limit; the causes and the stages that now remove them are in
+runs, Top level ECO.
 The output registers are moved next to their pins after global placement,
 and the occupancy counters take a copy of the output valid carried west in
 two registers, which removed misses of 55 ps and 99 ps on those paths.

@@ -7,6 +7,8 @@ It reads the SPEF before the SDC, as sign-off does, so that the port budgets
 refer to the same register.
 The first database it ran on is the third route (Top level routing), whose
 sign-off trial failed only slack and slew.
+The second, at the end of this record, is the top rebuilt with the fixes
+that the first run's misses called for, and it signs off.
 
 What the trial found
 --------------------
@@ -141,3 +143,53 @@ stage no longer adds a repeater of its own.
 It also repairs setup to 10 ps beyond the uncertainty, because the reroute
 from fresh global routes took the final combiners' worst path from +0.1 ps
 on the repair's parasitics to -9.0 ps once extracted.
+
+Second run
+----------
+
+The top was built again from synthesis with those fixes, first in a trial
+clone and then by ``make signoff`` in a clean clone; every stage up to
+``6_final`` came out the same in both (same clock tree database, same
+detailed-route passes).
+A sign-off trial of ``6_final`` with only ``slack``, ``clocks`` and
+``electrical`` passed clocks (port register skew) and electrical (no slew
+miss left), and failed setup at SS (-18.2 ps, 60 endpoints in the final
+combiners) and shift hold at the top's own chain heads (-62.4 ps at SS,
+``scan_in[64]``), which the stage repairs.
+
+The ECO in the trial clone (hold margin 6 ps) passed the whole of sign-off,
+but flat timing (``make check-flat-timing``, both netlists with each tile's
+parasitics) then read eight paths from ``u_tile_p1_s7`` into
+``u_fc1`` at -2.1 ps at FF in both modes, where the stage, on the tiles'
+timing views, had +4.7 ps.
+The east strip now captures about 31 ps late against the tiles by design
+(runs, Top level clock tree), so those paths have the least hold margin.
+The stage's hold margin went to 12 ps before the clean run reached it.
+
+In the clean run, sizing resized 469 cells, 463 of them to their SLVT twins,
+and took setup from -18.2 ps to +9.8 ps on the repair's parasitics
+(``RSZ-0062`` left one endpoint short of the 10 ps margin); hold repair
+added 10 buffers.
+Detailed route of the whole top reached no marker in 9 passes (11,801,
+2,450, 2,065, 87, 7, 6, 5, 5, 0).
+
+============================== ============== ============== ==============
+Figure                         6_final        7_eco (stage)  7_eco (sign-off)
+============================== ============== ============== ==============
+Setup WNS at SS                -18.2 ps       +7.4 ps        +7.4 ps
+Setup TNS at SS                -487.6 ps      0              0
+Hold WNS at FF                 +0.5 ps        +7.7 ps        +7.7 ps
+Shift hold at SS               -62.4 ps                      +21.1 ps
+Slew, worst pin at SS          under 320 ps   no miss        292.5 ps
+Port register skew at SS       passes                        35.4 ps
+Top flops, mean arrival at SS  531.4 ps       521.7 ps       521.7 ps
+============================== ============== ============== ==============
+
+The 6_final and stage columns are the clean run's stage reports (SS and FF
+in one session; shift hold and slew of ``6_final`` from the sign-off trial
+above), and the sign-off column is the clean run's
+``signoff run signoff/boarfish_rc.toml`` inside ``make signoff``, which gave
+SIGNOFF PASS with 30 checks, the record included.
+The record row that it compared against was written by a sign-off run with
+``--record`` on the trial clone's ``7_eco`` (SIGNOFF PASS, 29 checks, setup
++7.9 ps, hold +4.2 ps at FF), with the clean run's tile sign-off beside it.

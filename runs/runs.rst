@@ -253,3 +253,21 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 4,814.5
+   * - top_eco_clean
+     - top ECO inside ``make signoff`` from a clean checkout, on the same top_final4, hold margin 12 ps (runs, Top level ECO, Second run)
+     - 7_eco
+     - +7.4
+     - 0.0
+     - +7.7
+     - n/a
+     - 0
+     - 4,841.7
+   * - signoff_clean
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS rc_tile (28 checks) and boarfish_rc (30 checks), every own check passes; top figures
+     - SIGNOFF PASS
+     - +7.4
+     - 0.0
+     - +7.7
+     - n/a
+     - 0
+     - 4,759.3
