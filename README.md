@@ -29,6 +29,8 @@ the top's sign-off at f49c8a4 (with `runs/signoff.csv` of a37d7c7), the own
 checks at a37d7c7.
 No later commit changes a stage's inputs, and at the landing commit make
 finds every stage of both levels up to date.
+`make handoff` then wrote the hand-off views from that build, and `.ci/run`
+passed on a clean clone at 4d95e2e (11 passed, 0 failed).
 The runs are recorded in runs/boarfish_rc_eco (Second run) and
 runs/runs.rst.
 
@@ -50,7 +52,7 @@ runs/runs.rst.
 | Aspect ratio | about 4:1 | | 4.29:1 (664.8 x 155.0 um) | `make check-floorplan` |
 | Static IR drop | <= 3% per rail | sign-off `ir` passes its 1% share | 0.74% (5.2 mV), within its 2% share | sign-off `ir` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Cells | about 335,000 placed | 22,163 per tile after routing | 38,533 after routing; 393,141 in all (20,209 and 35,208 placed, 358,552) | `make check-cell-total`, runs/sizing |
+| Cells | about 335,000 placed | 22,163 per tile after routing | 38,533 after routing; 393,141 in all (20,209 and 35,166 placed, taps left out: 358,510) | `make check-cell-total`, runs/sizing |
 | Power, workload at TT | | 13.05 mW | 216.0 mW, tiles included | sign-off `power` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | `make signoff` |
 
@@ -86,7 +88,7 @@ Closed:
 Open:
 
 * The cell total after routing, 393,141, is 17% over the planned 335,000
-  (358,552 placed, 7% over), with `SPARE_REGS` at its smallest value
+  (358,510 placed, 7% over), with `SPARE_REGS` at its smallest value
   (runs/sizing).
 * Two top-level mutants survive (runs/mutants.rst).
 
