@@ -14,6 +14,10 @@ SHELL := bash
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
+
+# The commit that a stage was built from, for the hand-off manifests
+COMMIT := git describe --always --dirty --abbrev=40 2>/dev/null || echo unknown
+
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 THREADS_ROUTE ?= 8
@@ -36,6 +40,7 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).sha256
 	LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(6) \
 	    $(YOSYS) -c $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@{ $(COMMIT); } > $(BUILD)/$(1)/$(2).commit
 endef
 
 # $(call openroad_stage,LEVEL,STAGE,OUTPUT,SCRIPT,INPUTS[,ENVIRONMENT])
@@ -48,6 +53,7 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).sha256
 	LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(6) \
 	    $(OPENROAD) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@{ $(COMMIT); } > $(BUILD)/$(1)/$(2).commit
 endef
 
 # $(call stream_stage,LEVEL,STAGE): GDS of a stage from its DEF, with the kit's cells as instances

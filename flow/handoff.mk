@@ -98,6 +98,7 @@ $(foreach level,rc_tile boarfish_rc, \
 $(HANDOFF_DIR)/rc_tile/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/rc_tile/,$(call handoff_views,rc_tile)) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/rc_tile.$(mode)_sdc.txt) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --level rc_tile --database $(rc_tile_HANDOFF_ODB) --output $@ \
+	    --note "Latency: 4 clk cycles from the rs_in pins to the rs_out pins, the same for every pixel." \
 	    rc_tile.gds=$(TILE)/$(HANDOFF_TILE_STAGE).gds rc_tile.lef=$(TILE)/views/rc_tile.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),rc_tile_$(corner).lib=$(TILE)/views/rc_tile_$(corner).lib) \
 	    rc_tile.v rc_tile.spef $(foreach mode,$(HANDOFF_MODES),rc_tile.$(mode).sdc)
@@ -105,6 +106,9 @@ $(HANDOFF_DIR)/rc_tile/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/rc_tile/,$(call 
 $(HANDOFF_DIR)/boarfish_rc/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/boarfish_rc/,$(call handoff_views,boarfish_rc)) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/boarfish_rc.$(mode)_sdc.txt) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --level boarfish_rc --database $(boarfish_rc_HANDOFF_ODB) --output $@ \
+	    --note "Latency: 37 clk cycles from the inN pins to the outN pins, the same for every pixel." \
+	    --note "A pixel sampled at clk edge n is driven on outN after edge n + 36 and sampled by the ROP at edge n + 37." \
+	    --note "After rst_n rises, the first pixel is accepted at clk edge 12 (edge 1 samples rst_n high)." \
 	    boarfish_rc.gds=$(TOP)/$(HANDOFF_TOP_STAGE).gds $(filter-out boarfish_rc.gds,$(call handoff_views,boarfish_rc))
 
 .PHONY: handoff handoff-tile handoff-top
