@@ -130,4 +130,4 @@ clean-tile:
 
 -include flow/boarfish_rc.mk
 -include flow/ci.mk
--include flow/checks.mk flow/handoff.mk
+-include flow/checks.mk flow/handoff.mk flow/formal.mk

@@ -18,18 +18,26 @@ OWN_CHECKS := check-scan-tile check-scan-top check-four-state-tile check-four-st
     check-cell-total check-clock-insertion-tile check-clock-insertion check-flat-timing \
     tile-checks top-checks check-floorplan check-slvt-final
 
-.PHONY: signoff signoff-tile signoff-top own-checks check-slvt-final $(OWN_CHECKS)
+.PHONY: signoff signoff-tile signoff-top own-checks own-checks-final check-slvt-final $(OWN_CHECKS)
 
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top own-checks-final
+
+# The own checks read only the final databases, so with make -j2 they run beside the top's
+# sign-off.
+own-checks-final: $(TILE_FINAL).gds tile-views $(TOP_FINAL).gds
 	$(MAKE) --no-print-directory own-checks CHECK_FLAGS=--final-only
+
+# Sign-off runs with the release bars, which leave nothing open. SIGNOFF_FLAGS= gives a plain run
+# that also accepts the rows of signoff/pending.
+SIGNOFF_FLAGS ?= --release
 
 # Each level is built to the stage that its configuration names. The top's configuration takes the
 # tile's GDS from the final stage, so that is built too.
 signoff-tile: tile-final $(TILE_FINAL).gds
-	signoff run signoff/rc_tile.toml --out $(BUILD)/signoff/rc_tile
+	signoff run signoff/rc_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rc_tile
 
 signoff-top: tile-views $(TOP_FINAL).gds
-	signoff run signoff/boarfish_rc.toml --out $(BUILD)/signoff/boarfish_rc
+	signoff run signoff/boarfish_rc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/boarfish_rc
 
 own-checks:
 	@mkdir -p $(CHECKS)/logs
@@ -42,12 +50,33 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Scan shift through every chain
-check-scan-tile:
-	timeout $(CHECK_TIMEOUT) scripts/scan_shift_sim rc_tile $(CHECK_FLAGS) --threads $(CHECK_THREADS)
+# Scan chain descriptions of the final netlists, for the hand-off
+# The databases are hashed with the netlists but are not prerequisites, so that a check never
+# starts the flow. The hand-off copy looks for its own database in the stamp.
+SCAN_CHAINS := $(CHECKS)/scan_chains
+rc_tile_SCAN_INPUTS := $(TILE_FINAL).v $(TILE_FINAL).odb
+boarfish_rc_SCAN_INPUTS := $(TOP_FINAL).v $(TOP_FINAL).odb $(TILE_FINAL).v
 
-check-scan-top:
-	timeout $(CHECK_TIMEOUT) scripts/scan_shift_sim boarfish_rc $(CHECK_FLAGS) --threads $(CHECK_THREADS)
+define scan_chains
+$(SCAN_CHAINS)/$(1).sha256: $(filter %.v,$($(1)_SCAN_INPUTS)) FORCE
+	@$(STAMP) $$@ scripts/scan_chains scripts/scan_netlist.py scripts/cell_models.py $($(1)_SCAN_INPUTS)
+
+$(SCAN_CHAINS)/$(1).scan: $(SCAN_CHAINS)/$(1).sha256
+	scripts/scan_chains $(1) --output $$@
+endef
+$(foreach level,rc_tile boarfish_rc,$(eval $(call scan_chains,$(level))))
+
+.PHONY: scan-chains
+scan-chains: $(SCAN_CHAINS)/rc_tile.scan $(SCAN_CHAINS)/boarfish_rc.scan
+
+# Scan shift through every chain, against the description where there is a final netlist
+check-scan-tile: $(if $(wildcard $(TILE_FINAL).v),$(SCAN_CHAINS)/rc_tile.scan)
+	timeout $(CHECK_TIMEOUT) scripts/scan_shift_sim rc_tile $(CHECK_FLAGS) --threads $(CHECK_THREADS) \
+	    $(addprefix --chains ,$^)
+
+check-scan-top: $(if $(wildcard $(TOP_FINAL).v),$(SCAN_CHAINS)/boarfish_rc.scan)
+	timeout $(CHECK_TIMEOUT) scripts/scan_shift_sim boarfish_rc $(CHECK_FLAGS) --threads $(CHECK_THREADS) \
+	    $(addprefix --chains ,$^)
 
 # Reset from an unknown state, RTL and synthesized netlist
 check-four-state-tile:

@@ -23,7 +23,7 @@ handoff_inputs = flow/handoff.tcl $($(1)_SETUP) flow/backend.tcl flow/$(1)/backe
 
 # $(call handoff_views,LEVEL): the files of a level's folder
 handoff_views = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1).scan
 
 # View templates
 # $(call handoff_view,LEVEL,NAME,OUTPUT,INPUTS,ENVIRONMENT): one openroad session of flow/handoff.tcl
@@ -84,7 +84,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,boarfish_rc,$(cor
     $(call handoff_inputs,boarfish_rc) $(boarfish_rc_SDC) $(SIGNOFF_SDC) $(TILE_VIEWS)/rc_tile_$(corner).lib \
     $(HANDOFF_DIR)/boarfish_rc/boarfish_rc.spef,VIEW=liberty CORNER=$(corner))))
 
-# Both levels: netlist, parasitics, constraints and their read-back
+# Both levels: scan chains, netlist, parasitics, constraints and their read-back
+$(foreach level,rc_tile boarfish_rc,$(eval $(call handoff_copy,$(level),scan,$(level).scan, \
+    $(SCAN_CHAINS)/$(level).scan,$(SCAN_CHAINS)/$(level).sha256)))
 $(foreach level,rc_tile boarfish_rc, \
     $(eval $(call handoff_view,$(level),verilog,$(level).v,$(call handoff_inputs,$(level)),VIEW=verilog)) \
     $(eval $(call handoff_view,$(level),spef,$(level).spef,$(call handoff_inputs,$(level)),VIEW=spef)) \
@@ -101,7 +103,8 @@ $(HANDOFF_DIR)/rc_tile/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/rc_tile/,$(call 
 	    --note "Latency: 4 clk cycles from the rs_in pins to the rs_out pins, the same for every pixel." \
 	    rc_tile.gds=$(TILE)/$(HANDOFF_TILE_STAGE).gds rc_tile.lef=$(TILE)/views/rc_tile.lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),rc_tile_$(corner).lib=$(TILE)/views/rc_tile_$(corner).lib) \
-	    rc_tile.v rc_tile.spef $(foreach mode,$(HANDOFF_MODES),rc_tile.$(mode).sdc)
+	    rc_tile.v rc_tile.spef $(foreach mode,$(HANDOFF_MODES),rc_tile.$(mode).sdc) \
+	    rc_tile.scan=$(SCAN_CHAINS)/rc_tile.scan
 
 $(HANDOFF_DIR)/boarfish_rc/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/boarfish_rc/,$(call handoff_views,boarfish_rc)) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/boarfish_rc.$(mode)_sdc.txt) scripts/handoff_manifest.py
@@ -109,7 +112,9 @@ $(HANDOFF_DIR)/boarfish_rc/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/boarfish_rc/
 	    --note "Latency: 37 clk cycles from the inN pins to the outN pins, the same for every pixel." \
 	    --note "A pixel sampled at clk edge n is driven on outN after edge n + 36 and sampled by the ROP at edge n + 37." \
 	    --note "After rst_n rises, the first pixel is accepted at clk edge 12 (edge 1 samples rst_n high)." \
-	    boarfish_rc.gds=$(TOP)/$(HANDOFF_TOP_STAGE).gds $(filter-out boarfish_rc.gds,$(call handoff_views,boarfish_rc))
+	    boarfish_rc.gds=$(TOP)/$(HANDOFF_TOP_STAGE).gds \
+	    $(filter-out boarfish_rc.gds boarfish_rc.scan,$(call handoff_views,boarfish_rc)) \
+	    boarfish_rc.scan=$(SCAN_CHAINS)/boarfish_rc.scan
 
 .PHONY: handoff handoff-tile handoff-top
 handoff: handoff-tile handoff-top

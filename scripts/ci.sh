@@ -41,6 +41,9 @@ step model python3 tests/test_model.py
 signoff_step tile_function signoff/rc_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_rc_tile_function"
 signoff_step top_function signoff/boarfish_rc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_boarfish_rc_function"
 
+# Proof that top mutant 10 changes no output in functional mode
+step mutant10_proof make prove-mutant10
+
 # Tile flow through placement
 step tile_place make tile-place THREADS="$threads"
 step tile_checks make tile-checks THREADS="$threads"
