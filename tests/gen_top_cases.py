@@ -333,6 +333,7 @@ def case_overlap(rng):
     script.read(rc.ID_ADDR)
     configure(script, [lively_pipe(rng, [True] * 8) for _ in range(rc.PIPES)])
     write_case("overlap0", machine, script, 256, rng, "configuration before the first change")
+    first = machine.copy()
 
     probe = [pixel(rng) for _ in range(64)]
     for step, pipe in enumerate(range(rc.PIPES), start=1):
@@ -352,6 +353,29 @@ def case_overlap(rng):
         script.write(target, value)
         script.read(target)
         write_case(f"overlap{step}", machine, script, 256, rng, f"change {step} of one word")
+
+    window_edges(first, machine)
+
+
+def window_edges(before, after):
+    """Pixels whose outputs differ between the first and the last overlap configuration.
+
+    The bench sends them at the edges of the overlap window while it toggles each
+    pipe's changed word, so a pixel that takes the wrong configuration shows. They
+    draw from a generator of their own, so the other cases stay as they were.
+    """
+    rng = random.Random(0x45444745)
+    chosen = [[], []]
+    for pipe, pixels in enumerate(chosen):
+        while len(pixels) < 16:
+            candidate = pixel(rng)
+            if (rc.Pipe.process(before.pipe(pipe), *candidate[1])
+                    != rc.Pipe.process(after.pipe(pipe), *candidate[1])):
+                pixels.append(candidate)
+    for name, machine in (("edges0", before), ("edges2", after)):
+        for pipe in range(rc.PIPES):
+            write_pixels(name, pipe, chosen[pipe], expected(machine.pipe(pipe), chosen[pipe]),
+                         "overlap window edges, pixels that each change shows")
 
 
 def case_regs(rng):
@@ -780,6 +804,99 @@ def case_stress(seed, index, rounds, count):
     return covered
 
 
+# Carry-save sums
+
+ROW_MASK = (1 << 22) - 1
+
+
+def compress(a, b, c):
+    """Sum and carry rows of rc_tile_compress."""
+    majority = (a & b | a & c | b & c) & (ROW_MASK >> 1)
+    return (a ^ b ^ c) & ROW_MASK, majority << 1
+
+
+def product_rows(multiplicand, multiplier):
+    """Sum and carry rows of rc_tile_multiply for two identity-mapped operands."""
+    multiplicand &= 0x7FF
+    multiplier &= 0x7FF
+    digits = (multiplier >> 10) << 12 | multiplier << 1
+    rows = []
+    correction = -2795520 & ROW_MASK
+    for index in range(6):
+        bits = digits >> 2 * index & 7
+        one = (bits ^ bits >> 1) & 1
+        two = bits in (3, 4)
+        magnitude = (multiplicand | multiplicand >> 10 << 11 if one else 0) | (
+            multiplicand << 1 & 0xFFF if two else 0)
+        product = magnitude ^ (0xFFF if bits >> 2 else 0)
+        rows.append(((product ^ 0x800) << 2 * index) & ROW_MASK)
+        correction |= (bits >> 2) << 2 * index
+    low = compress(*rows[0:3])
+    high = compress(*rows[3:6])
+    left = compress(*low, high[0])
+    right = compress(high[1], correction, 0)
+    total = compress(*left, right[0])
+    return compress(*total, right[1])
+
+
+def dropped_carry_shows(a, b, c, d, scale):
+    """True when bit 2 of the third sum's second compressor sees sum 1, carry 1 and CD carry 0.
+
+    Only the sum-and-carry term of its majority is then high, so losing that
+    term lowers AB + CD by 8. It counts only when the rounded result, halved
+    by the final combiner, changes with it.
+    """
+    ab = product_rows(a, b)
+    cd = product_rows(c, d)
+    first = compress(*ab, cd[0])
+    if (first[0] >> 2 & 1, first[1] >> 2 & 1, cd[1] >> 2 & 1) != (1, 1, 0):
+        return False
+    x = a * b + c * d
+    return rc.convert(rc.round_result(x, scale, False)) != rc.convert(rc.round_result(x - 8, scale, False))
+
+
+def case_carry():
+    """Stage 7 writes tex0 times tex1 plus tex2 times tex3 to color0, which the outputs show.
+
+    Every lane of every pixel, alpha included, sits where one carry of the
+    third sum's carry-save tree decides the rounded result.
+    """
+    rng = random.Random(0x43415252)
+    scale = 2
+    last = rc.TileConfig(enable=True)
+    for operands in (last.rgb_inputs, last.alpha_inputs):
+        operands[:] = [rc.Operand(source, 0, rc.MAP_IDENTITY)
+                       for source in (rc.TEX0, rc.TEX1, rc.TEX2, rc.TEX3)]
+    for output in (last.rgb_output, last.alpha_output):
+        output.ab_dest, output.cd_dest, output.sum_dest = rc.DEST_NONE, rc.DEST_NONE, rc.COLOR0
+        output.scale = scale
+    zero = (rc.FC_SRC_ZERO, 0, False)
+    shown = (rc.COLOR0, 0, False)
+    pipe = rc.Pipe([rc.TileConfig() for _ in range(rc.STAGES - 1)] + [last],
+                   final_of([zero, zero, shown, zero, zero, zero, shown]))
+
+    machine = Machine()
+    script = Script(machine)
+    configure(script, [pipe] * rc.PIPES)
+    write_script("carry", script, "third sums on a rounding step in stage 7")
+    for index in range(rc.PIPES):
+        pixels = []
+        for _ in range(32):
+            tag, inputs = pixel(rng)
+            lanes = []
+            for _ in range(4):
+                while True:
+                    values = [rng.randint(-256, 255) for _ in range(4)]
+                    if dropped_carry_shows(*values, scale):
+                        break
+                lanes.append(values)
+            for source in range(4):
+                inputs[rc.TEX0 + source] = rc.pack_register(tuple(lane[source] for lane in lanes))
+            pixels.append((tag, inputs))
+        write_pixels("carry", index, pixels, expected(machine.pipe(index), pixels),
+                     "third sums on a rounding step in stage 7")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     rng = random.Random(0x426F6172)
@@ -795,6 +912,7 @@ def main():
     for index in range(STRESS_CASES):
         covered = case_stress(0x5354 + index, index, STRESS_ROUNDS, STRESS_PIXELS)
         print(f"stress{index}: {len(covered[0])} and {len(covered[1])} kinds of rounding event shown")
+    case_carry()
 
 
 if __name__ == "__main__":
