@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had no part in it and were given
-only the requirements and the plan.
-They worked concrete cases through it and reported faults that they could
-show.
+The plan was reviewed twice against the requirements, by working concrete
+cases through it.
 Each row below gives the failing case, its severity, the fix (or why there is
 none) and the bench run or flow run that covers it.
+A third table lists the gaps of the top's bench that were found after the
+block was routed, with the runs that close them.
 Bench runs are named as ``level test=NAME``; they are listed in the
 design files under ``designs/`` and run by ``signoff run --only bench``.
 
@@ -74,7 +74,8 @@ First review
      - minor
      - Not adopted. The ceiling guards against a synthesis gone wrong. The
        outline, utilization and 4:1 checks catch an oversized tile first.
-     - placed cell total against 335,000 in the target table (README)
+     - ``make check-cell-total`` against the corrected plan (specification,
+       Main sizes and margins) in the target table (README)
    * - D6
      - One step of ``SPARE_REGS`` adds about 120 um2 to a tile; fixed
        before the outline, it would push utilization from 58% to about
@@ -143,3 +144,45 @@ Second review
        more, and AB otherwise.
      - ``rc_tile test=destinations``, spare0 alpha at 255, 256, 511, -1 and
        -512, with and without the stage writing spare0
+
+Bench gaps
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The overlap runs sent their pixels well inside the overlap window, so
+       an RTL whose window was 17 to 20 cycles long passed the bench as one
+       of 16 did.
+     - minor
+     - Both overlap runs hold a write behind traffic on the other pipe and
+       send one pixel on each pipe at 0, 1, 16 and 17 edges after the write
+       issues, checking STATUS bit 0 and the outputs against the model.
+       A copy of the RTL with the window at 17 fails at the 17-edge pixels,
+       and one at 15 at the 16-edge pixels.
+     - ``boarfish_rc test=overlap``, seeds 4 and 5
+   * - B2
+     - A dropped carry-save bit in the sum path of one tile (top mutant 0)
+       changes the result only next to a rounding boundary, and no pixel of
+       the bench reached one with that carry pattern.
+     - minor
+     - A carry case in the overlap runs routes stage 7's sum of products to
+       the outputs with pixels chosen on such boundaries.
+     - ``boarfish_rc test=overlap``, seeds 4 and 5; the top's ``mutants``
+       check
+   * - B3
+     - An inverted select at one tile's configuration port gate (top mutant
+       10) loads the port registers at the wrong edges, and no bench run
+       shows it.
+     - minor
+     - None in the RTL. A formal proof shows that no output differs while
+       ``test_mode`` is low. It shows only after a ``test_mode`` pulse,
+       which the specification follows with a reset.
+     - ``make prove-mutant10`` in CI (runs, Mutant 10 of the top)

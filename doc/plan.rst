@@ -539,8 +539,8 @@ configuration controller, and the east strip holds the two final combiners::
       s_axi_*                  clk, rst_n
 
 The figures below come from the runs listed under Main sizes and margins.
-The flows are still moving, so each size is given with the rule that derives
-it, and the rule is what the scripts implement.
+Each size is given with the rule that derives it, and the rule is what the
+scripts implement.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -907,10 +907,14 @@ Where it stands
 ~~~~~~~~~~~~~~~
 
 The tile meets setup at +27.9 ps and hold at +3.2 ps in its sign-off run on
-the routed tile after its ECO (runs, Tile sign-off).
+the routed tile after its ECO.
 The routed top after its ECO meets setup at +7.4 ps at SS and hold at
 +7.7 ps at FF, and its port registers sit within 35.4 ps of the mean clock
-arrival (runs, Top level ECO).
+arrival.
+Flat timing across the hierarchy, with each tile timed from its own netlist
+and parasitics, passes in both modes at SS and FF.
+All of these come from one ``make signoff`` from a clean checkout (runs,
+Release run).
 The first routed top missed setup, input hold, the port register skew limit
 and the slew limit; the causes and the stages that now remove them are in
 runs, Top level ECO.
@@ -953,9 +957,15 @@ The sign-off run on the routed tile is the figure that counts.
 Top grid
 ~~~~~~~~
 
-The placed tile draws 29 mW at TT with 10% input activity and 36 mW with
-20%, about 7 W/mm2 over its 5,100 um2, so the current density is about
+The grid was sized before there was a workload to measure, so it takes the
+placed tile at TT with a flat 20% input activity, 36 mW (29 mW with 10%).
+That is about 7 W/mm2 over its 5,100 um2, so the current density is about
 ``J = 10 uA/um2`` at 0.7 V.
+Sign-off's power and drop checks instead use the activity of the bench's
+workload run on the final netlists, where a tile draws 13.05 mW and the block
+216.0 mW at TT (runs, Release run).
+The sizing figure is almost three times the workload's, so the grid keeps a
+wide margin over the workload.
 A strap of resistance ``r`` per micron that serves a band of width ``w`` and is
 fed every ``L`` drops ``J w r L^2 / 8`` at its middle.
 With 0.4 ohm a square on M7 to M9:
@@ -974,6 +984,8 @@ The top drop analysis, with each tile drawing 36 mW that way, reads 8.7 mV
 (1.24%) on VDD against the 2% share, and the same analysis with M8 and M9 at a
 20 um pitch was recorded at 14.9 mV.
 With the tile's 0.93% the two levels come to about 2.2% of the 3%.
+At the workload's power, sign-off reads 0.74% (5.2 mV) on the routed top,
+with its current fed over all 66 M9 pin shapes of each rail.
 The M7 pitch also puts a strap pair in the west strip wherever its edge falls.
 pdngen packs the V6 and V7 cuts closer than the 45 nm rule, and the V8 cuts
 tighter than allowed, so every connection from M6 up is given its cut pitch.
@@ -991,7 +1003,7 @@ under Modes.
 A tile holds 2,601 flops, so three chains would do today.
 Each step of ``SPARE_REGS`` adds about 280 flops, and at 4 the tile would hold
 about 3,440, which needs the fourth chain.
-The top has 3,273 ``clk`` flops and 97 ``aclk`` flops (top placement),
+The top has 3,275 ``clk`` flops and 97 ``aclk`` flops (final layouts),
 which need four ``clk`` chains and one ``aclk`` chain.
 Five ``clk`` chains keep them near the tile's length.
 
@@ -1008,10 +1020,10 @@ The tile chains pass straight from the top's pins to the tile pins (chain
 ``4 t + j`` is chain ``j`` of tile ``t``).
 
 ================= ============================ ===========================
-Level             Chains                       Flops (placed)
+Level             Chains                       Flops (final layouts)
 ================= ============================ ===========================
 ``rc_tile``       0 to 3 on ``clk``            650, 650, 650, 651
-``boarfish_rc``   64 to 68 on ``clk``          654, 655, 654, 655, 655
+``boarfish_rc``   64 to 68 on ``clk``          655 each
 ``boarfish_rc``   69 on ``aclk``               97
 ================= ============================ ===========================
 
@@ -1019,7 +1031,12 @@ SDFH has only a QN output, so each flop passes its inverted value to the next.
 Along a chain the stored values therefore alternate in polarity, and whether a
 chain inverts from ``scan_in`` to ``scan_out`` depends on its length and on any
 inverters that repair put in it.
-Both are read from the final netlist.
+``make scan-chains`` writes each level's chains from its final netlist, with
+pins, clock, length, polarity and the flops in shift order, and the scan
+shift simulation checks every listed flop against that file after every
+shift.
+In the final layouts no chain holds an inverter, so a chain inverts exactly
+when its length is odd.
 
 In shift, ``test_mode`` holds every clock gate open (Clock gates), so that
 whole chains shift.
@@ -1078,6 +1095,45 @@ Main sizes and margins
    * - Throughput
      - 2.12 Gpixel/s
      - two pixels a cycle at 1.0604 GHz
+   * - Placed cells, estimate
+     - 335,000
+     - the requirements' figure, made for ``SPARE_REGS`` = 2 (393 bits)
+   * - Placed cells, plan
+     - 358,500
+     - 16 x 20,209 in the tiles and 35,166 in the top, taps and fill aside
+       (placed tile and top placement)
+   * - Cells after routing
+     - 393,000
+     - the placed cells with the clock trees, hold buffers and the repair
+       of the later stages (final layouts, table below)
+
+The cell estimate of the requirements was made with ``SPARE_REGS`` at 2.
+At 1, the smallest value the requirements accept, the block comes out 7%
+above it at placement, and the plan is corrected to the placed figure rather
+than treated as a miss (runs, Sizing).
+Clock tree synthesis and hold repair then add about 34,600 cells, almost all
+of them hold buffers.
+``make check-cell-total`` counts the final layouts by kind, against the
+synthesized netlist of each level.
+
+=============== ========= ========= ============= =========
+Kind            rc_tile   16 tiles  boarfish_rc   Block
+=============== ========= ========= ============= =========
+Logic           16,287    260,592   29,261        289,853
+Flops           2,601     41,616    3,372         44,988
+Clock gates     17        272       37            309
+Clock tree      164       2,624     507           3,131
+Hold buffers    1,749     27,984    2,359         30,343
+Repair buffers  1,345     21,520    2,997         24,517
+Total           22,163    354,608   38,533        393,141
+=============== ========= ========= ============= =========
+
+Logic is every cell that the synthesized netlist names, resized or not, and
+flops include the top's swapped-in scan flops.
+Clock tree cells drive a clock net.
+Hold buffers are the HB delay cells and the buffers that hold repair names,
+and repair buffers are every other cell added after synthesis (port buffers,
+rebuffering and the buffers of design repair).
 
 The figures come from these runs.
 
@@ -1093,6 +1149,8 @@ Top placement               ``make top-place`` after commit 8f63301 with a 13.82
 Tile drop analysis          static analysis of the placed tile at TT with 20% input activity
 Top drop analysis           static analysis at TT of the top placed with an 8.64 um west
                             strip and the same grid, each tile drawing 36 mW at one point
+Final layouts               ``make signoff`` from a clean checkout, the ECO stage of each
+                            level (runs, Release run)
 =========================== ==================================================================
 
 Neither drop analysis is a make target.

@@ -22,8 +22,8 @@ OWN_CHECKS := check-scan-tile check-scan-top check-four-state-tile check-four-st
 
 signoff: signoff-tile signoff-top own-checks-final
 
-# The own checks read only the final databases, so with make -j2 they run beside the top's
-# sign-off.
+# The own checks read only the final databases. The Makefile is .NOTPARALLEL, so they run after
+# the top's sign-off.
 own-checks-final: $(TILE_FINAL).gds tile-views $(TOP_FINAL).gds
 	$(MAKE) --no-print-directory own-checks CHECK_FLAGS=--final-only
 

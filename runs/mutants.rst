@@ -29,7 +29,11 @@ the top's design, so most of its mutants sit inside one of the sixteen tiles.
    * - ``boarfish_rc``, with stress rounds
      - 28 of 30
      - 20 of 20
-     - two, below
+     - mutants 0 and 10, below
+   * - ``boarfish_rc``, with the carry case and window edges (release run)
+     - 29 of 30
+     - 20 of 20
+     - mutant 10, proved equivalent with ``test_mode`` low
 
 The tile's survivor changed a low bit of the CD term added into the sum when
 the CD dot product or the mux picks another term.
@@ -44,19 +48,72 @@ results to the final combiner, where a one-step error in any stage shows.
 The core-reset read sweep now reads a non-zero word before each cut read,
 which catches the slave's read abort inverted.
 
-Two mutants still survive at the top.
+Two mutants survived the stress rounds at the top.
 
-* Mutant 10 inverts ``u_bus.u_col4.sel_q[1]`` at the enable of tile p1 s4's
-  configuration port gate. The port registers then load one edge early,
-  from address and data that the bus already holds, and every use of them is
-  qualified by the unchanged select register. We believe no input at the
-  ports reveals it, but this was argued from the RTL and not proved.
 * Mutant 0 drops one carry-save bit in the B lane of the sum path of tile p0
-  s7. It moves the exact sum by 8 units of 2^-18 under one bit pattern, which
-  changes the rounded result only next to a rounding boundary, and the final
-  combiner then drops the lowest bit. No run reaches it, and it stays listed
-  as a miss of the bench.
+  s7 (``rc_tile_compress.v``, bit 2 of the third sum's first compressor).
+  It lowers the exact sum by 8 units of 2^-18 only when that bit sees a sum
+  of 1, a product carry of 1 and a CD carry of 0, and the rounded result then
+  moves only next to a rounding boundary.
+  The carry case, at the end of both overlap runs, sets stage 7 of both pipes
+  to write ``tex0 x tex1 + tex2 x tex3`` at x8 into color0, which the final
+  combiner passes out, and sends 32 pixels a pipe whose every lane sits on
+  such a boundary with that carry pattern.
+  The generator picks them with a copy of the multiplier's and compressor's
+  carry-save rows, and the expected outputs come from the model.
+  In the release run ``test=overlap,seed=4`` catches it
+  (``rgba 486d8e2e, expected 486e8e2e``), and the other overlap run carries
+  the same pixels.
+* Mutant 10 inverts ``u_bus.u_col4.sel_q[1]`` at the enable of tile p1 s4's
+  configuration port gate.
+  ``make prove-mutant10`` proves with SBY (``abc pdr``, unbounded) that no
+  output of that tile's configuration block differs in any cycle after
+  reset while ``test_mode`` is low, and the rest of the top sees the block
+  only through those outputs (runs, Mutant 10 of the top).
+  With ``test_mode`` raised for one cycle the mutant shows in a read-back.
+  The specification leaves the configuration undefined after a test until
+  both resets, so no bench run checks that case, and the mutant stays a
+  survivor of the draw.
 
 Which arithmetic mutants are caught at the top depends on the random rounds:
 while the generator was tuned, six mutants were each caught by some seeds
 and missed by others. The committed seeds catch all of them.
+
+Overlap window edges
+--------------------
+
+The overlap runs used to send their pixels well inside the 16-cycle window,
+so a window of 17 to 20 cycles passed as well.
+Both overlap runs now hold a write behind traffic on the other pipe, stop
+the traffic, and send one pixel on each pipe at 0, 1, 16 and 17 edges after
+the edge ``E`` at which the write issues, which is one pipe latency and one
+cycle after the last held pixel.
+The pixels at ``E + 1`` and ``E + 16`` must set STATUS bit 0, those at ``E``
+and ``E + 17`` must not, and every output is checked against the model.
+The pixels at ``E`` and ``E + 17`` are ones whose outputs differ between the
+old and the new configuration, so a pixel that takes the wrong one shows.
+
+To see the runs fail, the bench was built by hand with Verilator on a
+scratch copy of the RTL with the window one cycle wider, and once one cycle
+narrower, and never on the committed RTL::
+
+   -  localparam [4:0] OVERLAP_CYCLES = 5'd16;
+   +  localparam [4:0] OVERLAP_CYCLES = 5'd17;
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=overlap,seed=4``
+     - ``test=overlap,seed=5,aclk_phase_ps=900``
+   * - window 16 (committed)
+     - BENCH PASS
+     - BENCH PASS
+   * - window 17
+     - BENCH FAIL, pixel 17 cycles after the write on both pipes:
+       ``STATUS 00000101, expected 00000100``
+     - BENCH FAIL, the same two pixels
+   * - window 15
+     - BENCH FAIL, pixel 16 cycles after the write on both pipes:
+       ``STATUS 00000100, expected 00000101``
+     - not run

@@ -271,3 +271,30 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 4,759.3
+   * - tile_release
+     - tile ECO inside the release run, ``make -j2 signoff`` from a clean clone of baf0851 (runs, Release run); layout the same as the previous run's
+     - 7_eco
+     - +27.9
+     - 0.0
+     - +3.2
+     - n/a
+     - 0
+     - 2,943.7
+   * - top_release
+     - top ECO inside the release run; layout the same as top_eco_clean
+     - 7_eco
+     - +7.4
+     - 0.0
+     - +7.7
+     - n/a
+     - 0
+     - 4,759.3
+   * - signoff_release
+     - the release run: SIGNOFF PASS with the release bars, rc_tile (28 checks) and boarfish_rc (30 checks), every own check passes; top figures
+     - SIGNOFF PASS
+     - +7.4
+     - 0.0
+     - +7.7
+     - n/a
+     - 0
+     - 4,759.3
