@@ -7,7 +7,7 @@ brought in while it ran, followed by ``make handoff top-image`` in the same
 clone.
 The Makefile is ``.NOTPARALLEL``, so ``-j2`` made no difference and every tool
 ran alone, at ``THREADS=4`` (``THREADS_ROUTE=8`` for detailed route).
-Since baf0851 sign-off runs with the release bars (``signoff run
+At baf0851 sign-off runs with the release bars (``signoff run
 --release``), so this run is also the release check of both levels.
 
 Verdicts
