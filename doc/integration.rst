@@ -321,7 +321,7 @@ The scan flops have only a QN output, so the polarity alternates along a
 chain and a chain of odd length inverts.
 The file is written from the final netlist, and the scan shift simulation
 reads it and checks every listed flop after every shift
-(``make check-scan-top``).
+(``make check-scan-top``, runs, Scan chain descriptions).
 No test protocol file for an ATPG tool is written.
 
 

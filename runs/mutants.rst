@@ -92,6 +92,8 @@ The pixels at ``E + 1`` and ``E + 16`` must set STATUS bit 0, those at ``E``
 and ``E + 17`` must not, and every output is checked against the model.
 The pixels at ``E`` and ``E + 17`` are ones whose outputs differ between the
 old and the new configuration, so a pixel that takes the wrong one shows.
+The bench keeps its twelve runs, and in the release run they took 9.7 s of
+simulation on the RTL together (sign-off's ``rtl_simulation_s``).
 
 To see the runs fail, the bench was built by hand with Verilator on a
 scratch copy of the RTL with the window one cycle wider, and once one cycle

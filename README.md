@@ -11,24 +11,15 @@ configuration controller and an AXI4-Lite slave on its own clock.
 
 ![Routed top boarfish_rc after its ECO, M2 to M6, tiles included (make top-image)](doc/images/boarfish_rc.png)
 
-This commit is **release 1.0** of the block.
-Its figures come from one `make signoff` run in a clean clone of commit
-baf0851, from an empty build folder, with nothing changed while it ran: both
-levels were built from RTL to GDS, ECOs included, and gave SIGNOFF PASS with
-the release bars (`signoff run --release`), and every own check passed
-(runs/release_run.rst).
-`make handoff` then wrote the hand-off views from that build.
-The commits after baf0851 change only documents and one comment in
-`flow/checks.mk`, and at this commit make finds every stage of that build
-up to date.
-The RTL is the one frozen at commit a21cf7e.
-
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the chip team's data sheet is `doc/integration.rst`, the
 deliverables are listed in `doc/release.rst`, and the review findings with
 their tests are in `doc/design_review.rst`.
 
 ## Targets and results
+
+Every figure below comes from the release run of release 1.0, at commit
+baf0851 (runs/release_run.rst).
 
 | Target | Limit | Tile | Top | Run |
 | --- | --- | --- | --- | --- |
@@ -67,6 +58,20 @@ margins).
 `make check-cell-total` gives the routed figure by kind: 289,853 logic,
 44,988 flops, 309 clock gates, 3,131 clock tree cells, 30,343 hold buffers and
 24,517 repair buffers.
+
+## Release 1.0
+
+This commit is **release 1.0** of the block.
+Its figures come from one `make signoff` run in a clean clone of commit
+baf0851, from an empty build folder, with nothing changed while it ran: both
+levels were built from RTL to GDS, ECOs included, and gave SIGNOFF PASS with
+the release bars (`signoff run --release`), and every own check passed
+(runs/release_run.rst).
+`make handoff` then wrote the hand-off views from that build.
+The commits after baf0851 change only documents and one comment in
+`flow/checks.mk`, and at this commit make finds every stage of that build
+up to date.
+The RTL is the one frozen at commit a21cf7e.
 
 ## What is signed off and what is open
 
