@@ -206,7 +206,7 @@ module mutant10_miter (
     if (in_reset)
       assume (!tile_rst_n && column_rst_n == 8'd0 && !end_rst_n && !ctrl_rst_n && !occupancy_rst_n);
 `ifndef SCAN_MODE
-    // Mission mode. In test mode every word gate opens and the mutant shows.
+    // Functional mode. In test mode every word gate opens and the mutant shows.
     assume (!test_mode);
 `endif
   end
