@@ -72,7 +72,8 @@ The commits after baf0851 change only documents and one comment in
 `flow/checks.mk`, and at this commit make finds every stage of that build
 up to date.
 `.ci/run` passed on a clean clone at 8bb35cd (12 passed, 0 failed), and the
-commits after it change only documents.
+commits after it change only documents and one comment in the mutant 10
+proof, which passes again after it.
 The RTL is the one frozen at commit a21cf7e.
 
 ## What is signed off and what is open
