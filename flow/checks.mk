@@ -126,3 +126,10 @@ check-slvt-final:
 	        $(OPENROAD) scripts/slvt_share.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hold and repair buffers of each level's final database by the cause that added them (runs,
+# Hold and repair buffers by cause). A report, not a check.
+.PHONY: hold-causes
+hold-causes:
+	scripts/hold_causes rc_tile --build $(BUILD) --stage $(notdir $(TILE_FINAL))
+	scripts/hold_causes boarfish_rc --build $(BUILD) --stage $(notdir $(TOP_FINAL))

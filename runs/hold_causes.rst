@@ -1,0 +1,105 @@
+Hold and repair buffers by cause
+================================
+
+``make hold-causes`` (``scripts/hold_causes``) reads each level's final
+database and its SPEF at FF alone, with ``scan_en`` and ``test_mode`` free as
+the flow repairs them.
+Each hold buffer, counted as ``make check-cell-total`` counts them (an HB
+delay cell, or a cell that hold repair named ``hold*``), is put on the worst
+hold path through its input.
+The path's kind comes from its ends:
+
+- scan shift: the path ends on a flop's SI pin;
+- input ports: the path starts at a port;
+- delay line: both ends are delay-line flops (``line1`` to ``line3``,
+  ``rs_out``);
+- tile to final combiner: a tile's pin to a final combiner or its pipeline
+  registers;
+- arithmetic and others: the rest.
+
+Each end's clock branch is the nearest clock gate above its clock pin, a
+named buffer of the top's own tree (``clk_west``, ``clk_east``,
+``clk_column_N``, ``clk_tap_N``), or ``root`` for an ungated flop on the
+builder's tree.
+The skew column is the late clock arrival at the capture flop less the early
+arrival at the launch flop, at FF with the 5% derate, before the credit that
+OpenSTA gives for the shared part of the two clock paths.
+For an input port it is the capture clock less the data's own arrival, which
+the SDC puts at the clock of the register nearest the mean arrival.
+Repair buffers, every other cell added after synthesis that is neither a
+flop, a gate nor a clock net driver, are grouped by the name that the repair
+gave them.
+
+Release 1.0
+-----------
+
+The release run's build (runs, Release run), ``7_eco.odb`` of each level.
+
+rc_tile, 1,749 hold buffers, all BUFx2:
+
+=========================== ======= ========= ===========================================
+Path kind                   Buffers Endpoints Branches and skew at FF (ps, mean)
+=========================== ======= ========= ===========================================
+Input ports                 878     373       port to ``line1_gate`` 722 (21.1), to the
+                                              configuration port gate 149 (24.3)
+Scan shift (Q to SI)        558     407       between gated branches: ``line1`` to
+                                              ``line2`` 101 (25.7), 40 other pairs; also
+                                              inside one branch (``out_gate`` 25, 26.8)
+Delay line stage to stage   313     272       ``line1`` to ``line2`` 203 (25.9), ``line2``
+                                              to ``line3`` 110 (32.3)
+=========================== ======= ========= ===========================================
+
+The delay line's flops feed the next stage through QN and one inverter.
+A hold path there has about 13 ps of slack against equal clocks (27 ps
+clock to QN, less the 8 ps uncertainty and a 6 ps hold time), and repair asks
+8 of it, so 20 to 45 ps of skew between two gated subtrees takes two or three
+BUFx2 of 10 to 13 ps each.
+The stage gates' subtrees have nearly equal means (144.0, 145.4 and 152.1 ps
+late at FF for ``line1`` to ``line3``), but each spreads over 35 to 40 ps from
+its earliest to its latest leaf, and the 5% derate on the 60 ps below the
+point where two gated branches part adds 6 ps.
+Scan chains were stitched by place, so a shift path crosses between gated
+branches wherever a chain does, with the same skew.
+Input ports carry a minimum delay of 0 ps against the register nearest the
+mean arrival, and ``line1`` is one of the latest branches.
+
+Repair buffers of the tile, 1,345: 398 input and 389 output port buffers
+(``buffer_ports``), 287 from the design repair inside timing-driven global
+placement (280 of them on 29 nets in its first pass), 195 slew and load
+buffers of ``repair_design``, 41 dummy loads of the tree builder, 27 fanout
+and 7 long-wire buffers, and 1 ECO hold pin buffer.
+
+boarfish_rc, 2,359 hold buffers, all HB4xp67:
+
+=========================== ======= ========= ===========================================
+Path kind                   Buffers Endpoints Branches and skew at FF (ps, mean)
+=========================== ======= ========= ===========================================
+Input ports                 1,295   671       port to the sixteen input port register
+                                              gates, 80 each (49.4 to 59.4), to the tag
+                                              gates 64 each (56.3, 58.3)
+Scan shift (Q to SI)        428     410       mostly inside and between the final
+                                              combiners' gated branches (47 to 62)
+Others                      332     270       final combiner gate 0 to gate 1: 140 in
+                                              ``u_fc1`` (62.0), 71 in ``u_fc0`` (48.7);
+                                              column 7 to the combiners' configuration
+                                              gates 72
+Tile to final combiner      299     194       tile 7's pins to each combiner's gate 0,
+                                              152 and 146
+Unconstrained               5       0         no constrained path through them at FF
+=========================== ======= ========= ===========================================
+
+The top's input port registers sit 50 to 60 ps after the data's arrival at
+FF: with a tree of about 300 ps at FF, the derate alone parts the early and
+the late arrival by 30 ps, and the west strip is held 31 ps late at SS to
+stay level with the east strip (runs, Top level clock tree), so each input
+takes two HB4xp67.
+The final combiners' gated branches spread over 50 to 60 ps at FF, and
+their first gates are the latest.
+For a path from a tile, the skew column counts from the tile's clk pin; the
+tile's own tree (134.9 ps mean at FF from its source) comes on top.
+
+Repair buffers of the top, 2,997: 1,098 from the design repair inside
+timing-driven placement, 755 input and 239 output port buffers, 403
+rebuffering and 1 clone of setup repair, 238 slew and load, 123 long-wire and
+6 fanout buffers of ``repair_design``, and 134 dummy loads of the tree
+builder.
