@@ -87,7 +87,8 @@ $(eval $(call openroad_stage,rc_tile,4_place,4_place.odb,flow/place.tcl, \
     $(rc_tile_SETUP) $(rc_tile_SDC) flow/scan.tcl $(TILE)/3_pdn.odb))
 
 $(eval $(call openroad_stage,rc_tile,5_cts,5_cts.odb,flow/cts.tcl, \
-    $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/4_place.odb))
+    $(rc_tile_BACKEND) $(rc_tile_SDC) flow/scan.tcl flow/scan_order.tcl flow/gate_split.tcl \
+    $(TILE)/4_place.odb))
 $(eval $(call openroad_stage,rc_tile,6_route,6_route.odb,flow/route.tcl, \
     $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/5_cts.odb,THREADS_ROUTE=$(THREADS_ROUTE)))
 $(eval $(call openroad_stage,rc_tile,6_final,6_final.odb,flow/final.tcl, \

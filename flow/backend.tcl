@@ -43,6 +43,18 @@ proc load_corner_stage {odb corners} {
     free_test_inputs
 }
 
+# Hold repair with the kit's HBnxp67 delay cells (the level's hold_cells) freed for it alone,
+# so that no other repair picks them as drivers. Where the delay cells leave an endpoint short
+# (on the tile, reset sampling behind an inverter of fanout 4 stayed at -10.9 ps at FF), a
+# second pass with the plain buffers takes the rest.
+proc repair_hold {args} {
+    global hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold {*}$args
+    set_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold {*}$args
+}
+
 # Scan enable and test mode are left free in the flow, so that shift paths are timed and get hold
 # repair. Sign-off holds them by case analysis in each mode.
 proc free_test_inputs {} {

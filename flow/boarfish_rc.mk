@@ -61,7 +61,7 @@ boarfish_rc_BACKEND := $(boarfish_rc_SETUP) flow/backend.tcl flow/boarfish_rc/ba
 TOP_LEFS := $(addprefix $(PLATFORM)/lef/,$(LEFS)) $(abspath $(TILE_VIEWS)/rc_tile.lef)
 
 $(eval $(call openroad_stage,boarfish_rc,5_cts,5_cts.odb,flow/boarfish_rc/cts.tcl, \
-    $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) $(TOP)/4_place.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
+    $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) flow/scan.tcl flow/scan_order.tcl $(TOP)/4_place.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
 $(eval $(call openroad_stage,boarfish_rc,6_route,6_route.odb,flow/boarfish_rc/route.tcl, \
     $(boarfish_rc_BACKEND) $(TOP)/5_cts.odb,THREADS_ROUTE=$(THREADS_ROUTE)))
 $(eval $(call openroad_stage,boarfish_rc,6_final,6_final.odb,flow/boarfish_rc/final.tcl, \

@@ -4,6 +4,14 @@ source flow/backend.tcl
 source $platform_dir/liberty_suppressions.tcl
 load_corner_stage $build_dir/4_place.odb $analysis_corners
 
+# Clock gates split by place
+if {[llength $gate_split]} {
+    source flow/gate_split.tcl
+    lassign $gate_split gates prefixes group_size
+    set gate_groups [split_chain_gates $gates $prefixes $group_size]
+    detailed_placement
+}
+
 # Clock tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -17,11 +25,19 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 free_test_inputs
 estimate_parasitics -placement
-write_summary $reports_dir/cts_before_repair.txt [corner_timing $analysis_corners]
+
+# Scan chains in the order of clock arrival at FF, where shift paths need their hold delay
+source flow/scan.tcl
+source flow/scan_order.tcl
+set chain_lengths [order_scan_chains [scan_chain_list $scan_chains] scan_in scan_out FF]
+estimate_parasitics -placement
+write_summary $reports_dir/cts_before_repair.txt [corner_timing $analysis_corners] \
+    [list [format "%-22s %s" scan_chains $chain_lengths]] \
+    [list [format "%-22s %s" gate_groups [expr {[info exists gate_groups] ? $gate_groups : 0}]]]
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 
 # Legalization
 detailed_placement

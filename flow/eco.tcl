@@ -59,7 +59,7 @@ if {$failing} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    repair_hold -hold_margin $hold_margin -setup_margin 0
 
     # Leftover hold endpoints
     # Hold repair can leave single endpoints below the margin (RSZ-0064), such as a port path

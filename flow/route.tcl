@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 write_summary $reports_dir/route_global.txt [corner_timing $analysis_corners]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt

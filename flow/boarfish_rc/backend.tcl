@@ -39,6 +39,13 @@ set cts_setup_margin 5
 # alone, so that no other repair picks them as drivers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Scan order
+# After the tree, each chain runs from its latest leaf clock net to its earliest at FF
+# (flow/scan_order.tcl). A shift path from QN to SI between equal clocks has about 13 ps of hold
+# slack at FF (27 ps clock to QN, less the SI hold time of 6 ps and the 8 ps uncertainty), and
+# hold repair asks for 8 or 6 ps of it, so leaf nets within 3 ps of each other count as level.
+set scan_order_tolerance 3
+
 # Routing
 set route_adjustment 0.25
 set route_setup_margin 5
@@ -71,14 +78,6 @@ proc read_top_sdc {} {
     global sdc_file
     read_sdc $sdc_file
     free_test_inputs
-}
-
-# Hold repair with the delay cells freed for it alone
-proc repair_hold {args} {
-    global hold_cells
-    unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold {*}$args
-    set_dont_use [get_lib_cells $hold_cells]
 }
 
 # Tile clock figures in ps: mean and latest insertion from the tile's clk pin at SS

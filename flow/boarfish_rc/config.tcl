@@ -61,6 +61,9 @@ set scan_chains {clk 64 5 aclk 69 1}
 set max_chain_length 1000
 
 # Placement
+# Inputs whose port buffer is a delay cell (flow/boarfish_rc/place.tcl)
+set delay_cell_ports {in0_* in1_*}
+set port_delay_cell HB4xp67_ASAP7_75t_L
 set place_density 0.65
 set max_fanout 32
 set clock_wire_layer M5

@@ -378,7 +378,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 free_test_inputs
 estimate_parasitics -placement
+
+# Scan chains in the order of clock arrival at FF, where shift paths need their hold delay
+source flow/scan.tcl
+source flow/scan_order.tcl
+set chain_lengths [order_scan_chains [scan_chain_list $scan_chains] scan_in scan_out FF]
+estimate_parasitics -placement
 write_summary $reports_dir/cts_before_repair.txt [corner_timing $analysis_corners] \
+    [list [format "%-22s %s" scan_chains $chain_lengths]] \
     [list [format "%-22s %s" strip_hangs $hangs] \
         [format "%-22s %.1f" strip_level_ps $strip_level] \
         [format "%-22s %s" strip_balance_ps [lmap error $strip_errors {format %.1f $error}]] \

@@ -140,6 +140,19 @@ if {[tcl::mathop::+ {*}$chain_lengths] != $scan_total} {
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The pixel inputs go straight to the input port registers, which hold repair then needed two
+# HB4xp67 each (runs, Hold and repair buffers by cause), so their port buffers are delay cells
+# themselves: one cell less an input.
+set port_delay_cells 0
+foreach port [get_ports $delay_cell_ports] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "[get_full_name $port] is not on one port buffer"
+    }
+    [[lindex $loads 0] getInst] swapMaster [[ord::get_db] findMaster $port_delay_cell]
+    incr port_delay_cells
+}
 set_max_fanout $max_fanout [current_design]
 repair_design
 
@@ -210,6 +223,7 @@ puts $channel [format "cell_area_um2    %.1f (west strip %.0f, channel %.0f, eas
 puts $channel [format "row_area_um2     %.1f" $rows]
 puts $channel [format "utilization_pct  %.1f (standard cells in the rows)" [expr {100 * $area / $rows}]]
 puts $channel [format "scan_chains      %s" $chain_lengths]
+puts $channel [format "port_delay_cells %d" $port_delay_cells]
 close $channel
 
 write_db $build_dir/4_place.odb

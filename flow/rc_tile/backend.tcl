@@ -11,6 +11,12 @@ set clock_cluster_diameter 60
 # The top's own tree takes 300 ps of the 595 ps block limit, and the tile keeps 250 ps of the
 # rest at SS, from its clk pin to any register.
 set max_insertion 250
+# Clock gates split by place (flow/gate_split.tcl): none. Splitting the delay line's stage
+# gates into eight copies of 44 bits each, {{line1_gate.gate line2_gate.gate line3_gate.gate}
+# {line1_ line2_ line3_} 44}, took the delay line's hold buffers after the tree from 284 to 84,
+# but added 94 clock buffers and 21 gates, and the tile's cells and area rose (runs, Hold and
+# repair buffers by cause).
+set gate_split {}
 
 # Repair
 # Hold is repaired to 8 ps beyond the SDC's uncertainty, because hold inside the tile reads 4 to
@@ -18,6 +24,17 @@ set max_insertion 250
 # earlier than in this two-corner flow.
 set hold_margin 8
 set cts_setup_margin 10
+# The kit's HBnxp67 delay cells give the most hold delay for their area, but the kit's settings
+# bar every *xp* cell. With BUFx2 alone, hold repair took 1,749 buffers in release 1.0, two or
+# three to an endpoint (runs, Hold and repair buffers by cause).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Scan order
+# After the tree, each chain runs from its latest leaf clock net to its earliest at FF
+# (flow/scan_order.tcl). A shift path from QN to SI between equal clocks has about 13 ps of hold
+# slack at FF (27 ps clock to QN, less the SI hold time of 6 ps and the 8 ps uncertainty), and
+# hold repair asks for 8 or 6 ps of it, so leaf nets within 3 ps of each other count as level.
+set scan_order_tolerance 3
 
 # Routing
 set route_adjustment 0.25
