@@ -810,6 +810,10 @@ Both levels use a clock uncertainty of 28 ps for setup and 8 ps for hold, and
 a 5% derate (0.95 early, 1.05 late) on cell and net delays, in both modes.
 The tile repairs hold to 8 ps beyond the uncertainty, because hold inside the
 tile reads 4 to 6 ps worse in flat timing at the top than in the tile alone.
+Hold repair at both levels uses the kit's HB1xp67 to HB4xp67 delay cells,
+which no other repair may pick, and then plain buffers for any endpoint that
+the delay cells leave short; the top's pixel input ports have an HB4xp67 as
+their port buffer (runs, Hold and repair buffers by cause).
 The SDC files set no slew limit of their own, on clock paths or elsewhere:
 the kit's 320 ps on every pin and sign-off's 60 ps on clock pins at TT are the
 limits, and sign-off's ``electrical`` and ``clocks`` checks measure them, so
@@ -1013,6 +1017,13 @@ The chains are stitched by location after global placement.
 Each clock's flops are cut into vertical strips from west to east, one chain a
 strip, and a chain runs up the left half of its strip and back down the right
 half, so that both of its ends lie near the control pins.
+Once the clock tree is built, each chain is put in order again with the same
+flops: leaf clock net by leaf clock net, from the latest arrival at FF to the
+earliest, each leaf net in snake order, and of the leaf nets within 3 ps of
+the latest left, the nearest first.
+A shift path then runs between flops of one leaf net or from a later clock to
+an earlier one, and needs no hold delay (runs, Hold and repair buffers by
+cause).
 In the top, a synchronizer's second stage always follows its first, so that no
 chain ends on a first stage and a first stage drives only its own second
 stage.

@@ -103,3 +103,119 @@ timing-driven placement, 755 input and 239 output port buffers, 403
 rebuffering and 1 clone of setup repair, 238 slew and load, 123 long-wire and
 6 fanout buffers of ``repair_design``, and 134 dummy loads of the tree
 builder.
+
+Fixes, judged at the clock tree stage
+-------------------------------------
+
+Each fix was run on release 1.0's placed databases (the top with release
+1.0's tile views), through the clock tree stage with its setup and hold
+repair, and read with ``scripts/hold_causes --stage 5_cts`` on placement
+estimates.
+The stage's own counts are below; the later stages add hold cells on
+extracted parasitics and the top's ECO margin of 12 ps, so the final counts
+are those of the release 1.1 run further down.
+
+Delay cells in the tile's hold repair (rows: input ports, delay line).
+The tile repaired hold with BUFx2 alone, 10 to 13 ps each at FF, so a
+20 to 45 ps shortfall took two or three of them.
+``repair_hold`` (``flow/backend.tcl``) now frees the kit's HB1xp67 to
+HB4xp67 for hold repair at both levels, as the top already did.
+HB4xp67 gives about 30 ps at FF for 0.102 um2, against BUFx2's 13 ps for
+0.073 um2.
+Alone, the delay cells left the reset sampling flops behind an inverter of
+fanout 4 at -10.9 ps, so a second pass with plain buffers follows, which took
+4 BUFx2.
+
+Scan chains by clock arrival (row: scan shift).
+``flow/scan_order.tcl`` reorders each chain after the tree: it keeps the
+chain's flops, and takes them leaf clock net by leaf clock net from the
+latest arrival at FF to the earliest, each leaf net in snake order.
+Leaf nets within 3 ps of the latest left count as level, and of those the
+nearest to the chain's end so far comes next, so that a chain does not cross
+the block for a picosecond.
+A shift path then stays on one leaf net or runs from a later clock to an
+earlier one.
+At the top, a synchronizer's second stage stays right behind its first.
+
+Delay cells as the top's pixel input port buffers (row: input ports, top).
+The 626 pixel inputs (``in0_*``, ``in1_*``) drive only the input port
+registers, through the port buffer that ``buffer_ports`` puts on every port,
+and hold repair put two HB4xp67 behind each.
+``flow/boarfish_rc/place.tcl`` now makes those port buffers HB4xp67, so that
+one delay cell does the work of the port buffer and one hold cell.
+Their 380 ps input budget leaves over 500 ps for the delay cell at SS.
+
+.. list-table:: rc_tile, clock tree stage on release 1.0's placement
+   :header-rows: 1
+
+   * - Run
+     - Hold cells
+     - Cells
+     - Cell area (um2)
+     - Setup SS / hold FF (ps)
+   * - Release 1.0 flow
+     - 1,578 BUFx2
+     - 22,768
+     - 2,953.9
+     - +14.2 / +6.6
+   * - Delay cells
+     - 929 HB4xp67 + 4 BUFx2
+     - n/a
+     - n/a
+     - +22.8 / +6.0
+   * - Delay cells, scan by clock
+     - 674 HB4xp67 + 4 BUFx2
+     - 21,869
+     - 2,908.1
+     - +19.8 / +6.0
+   * - The same, delay-line gates split
+     - 520 HB4xp67 + 29 BUFx2
+     - 21,915
+     - 2,937.2
+     - +19.1 / +7.5
+
+With delay cells and scan order, the tile's 678 hold cells sit on 373 input
+port endpoints (374 cells), the delay line (284), scan shift (19) and one
+arithmetic path.
+
+The last row is a fourth idea for the delay line, tried and left out.
+``flow/gate_split.tcl`` cuts the delay line's bit positions into eight
+groups of 44 by place and gives each stage's gate a copy for each group,
+placed among that group's flops, so that the three stages of a bit share a
+leaf net above their gates.
+The delay line's hold cells fell from 284 to 84, but the tree builder grew a
+subtree under every copy: 94 more clock buffers (258 against 164) and 21 more
+gates, and the input ports' skew rose from 20 to 28 ps.
+The tile ended with more cells and 29 um2 more area than without it, and the
+extra clock buffers switch every enabled cycle, so the setting stays off
+(``gate_split`` in ``flow/rc_tile/backend.tcl``).
+
+.. list-table:: boarfish_rc, clock tree stage on release 1.0's placement
+   :header-rows: 1
+
+   * - Run
+     - Hold cells
+     - Cells
+     - Cell area (um2)
+     - Setup SS / hold FF (ps)
+   * - Release 1.0 flow
+     - 1,609 (1,151 endpoints)
+     - 40,606
+     - 4,764.1
+     - +2.3 / +5.6
+   * - Scan by clock
+     - 1,447 (989 endpoints)
+     - 40,422
+     - 4,745.7
+     - +3.3 / +5.9
+   * - The same, delay-cell port buffers (placed again)
+     - 813 (953 endpoints)
+     - 39,786
+     - 4,699.3
+     - +1.0 / +5.9
+
+At the top's tree stage, scan by clock left 11 hold cells on shift paths;
+1,292 sat on input ports, 64 on tile 7 to the final combiners and 80 on the
+final combiners' own branches.
+Release 1.0 added most of its scan, combiner and tile-to-combiner hold cells
+after the tree, in the route stage and the ECO.
