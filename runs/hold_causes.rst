@@ -209,10 +209,15 @@ extra clock buffers switch every enabled cycle, so the setting stays off
      - 4,745.7
      - +3.3 / +5.9
    * - The same, delay-cell port buffers (placed again)
-     - 813 (953 endpoints)
+     - 813 (953 endpoints), and 626 port buffers that are delay cells
      - 39,786
      - 4,699.3
      - +1.0 / +5.9
+
+``make check-cell-total`` counts every HB cell as a hold buffer, so the
+delay-cell port buffers count there: 1,439 at this stage, against 1,609.
+They replace 626 BUFx2 port buffers, so the top's cells fall by 810 more
+than the hold count alone shows.
 
 At the top's tree stage, scan by clock left 11 hold cells on shift paths;
 1,292 sat on input ports, 64 on tile 7 to the final combiners and 80 on the
