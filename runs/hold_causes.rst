@@ -216,8 +216,8 @@ extra clock buffers switch every enabled cycle, so the setting stays off
 
 ``make check-cell-total`` counts every HB cell as a hold buffer, so the
 delay-cell port buffers count there: 1,439 at this stage, against 1,609.
-They replace 626 BUFx2 port buffers, so the top's cells fall by 810 more
-than the hold count alone shows.
+They replace 626 BUFx2 port buffers, so the top's cells fall by 820 at this
+stage (40,606 to 39,786) where its hold count falls by 170.
 
 At the top's tree stage, scan by clock left 11 hold cells on shift paths;
 1,292 sat on input ports, 64 on tile 7 to the final combiners and 80 on the
