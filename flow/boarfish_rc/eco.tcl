@@ -176,8 +176,11 @@ if {$failing} {
         }
     }
     global_route -end_incremental
+    # Clock nets keep their routes, which the repair was timed against. Routed again, the west
+    # half of the channel tree came out 38 ps slower at FF (clk_channel_west, 44.7 to 82.2 ps),
+    # and hold at the west strip's input registers fell from +35 to -14 ps.
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
