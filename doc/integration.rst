@@ -11,10 +11,28 @@ A pixel entering on ``in0_*`` or ``in1_*`` leaves on ``out0_*`` or
 
 The ports are listed in Boarfish-RC interfaces, and the behaviour, floorplan,
 clocking and power grid in the Boarfish-RC specification.
-Every figure here comes from the release run, one ``make signoff`` from a
-clean checkout that built both levels and signed them off (runs, Release
-run), unless another run is named.
+Every figure here comes from the release run of release 1.0, one ``make
+signoff`` from a clean checkout that built both levels and signed them off
+(runs, Release run), unless another run is named.
 Both levels give SIGNOFF PASS with the release bars in that run.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 is not released yet; its trial run is in runs, Release 1.1
+trial run.
+It has the same RTL, ports, pins, outline, power straps,
+constraints, clocks and latency as release 1.0.
+Its layouts hold fewer hold and repair buffers: the tile's hold repair uses
+the kit's HB delay cells, the top's pixel input port buffers are HB4xp67,
+and each scan chain holds the same flops in the order of their clock
+arrival.
+A chip that used release 1.0 takes again the GDS, netlists, SPEF, Liberty
+models, resolved SDC and scan chain descriptions of both levels; the LEF
+of both levels, written from the trial's databases, is byte for byte release
+1.0's, so the chip's floorplan does not change.
+Test patterns made on release 1.0's scan chain descriptions do not apply to
+release 1.1, since the flops of each chain shift in another order.
 
 
 Views

@@ -1,12 +1,60 @@
-Boarfish-RC release 1.0
-=======================
+Boarfish-RC releases
+====================
 
 Release 1.0 delivers ``boarfish_rc``, the register combiner of one raster
-cluster, as a hard block on ASAP7 at 943 ps, with its stage tile ``rc_tile``.
-Both levels give SIGNOFF PASS with the release bars in one ``make signoff``
-from a clean checkout of commit baf0851, and every own check of the project
-passes in that run (runs, Release run).
+cluster, as a hard block on ASAP7 at 943 ps, with its stage tile
+``rc_tile``.
+It is commit eb9140a (tag ``release-1.0``), built by the release run at
+baf0851, in which both levels give SIGNOFF PASS with the release bars and
+every own check passes (runs, Release run), and it stays buildable from
+there.
 The RTL is the one frozen at commit a21cf7e.
+
+Release 1.1, from the same RTL, takes back area and power from the hold and
+repair buffers of release 1.0 (runs, Hold and repair buffers by cause).
+It is not released yet.
+A trial run of its whole flow at commit e473807 signed off the tile; the
+top failed sign-off after its ECO had routed the clock again, and the ECO now
+keeps the clock routes (runs, Release 1.1 trial run).
+The release run, one ``make signoff`` from a clean checkout of one commit
+with both levels' figures recorded, is still to be made.
+
+What an integrator takes again with release 1.1
+-----------------------------------------------
+
+Release 1.1 keeps release 1.0's ports, pin shapes and positions, outline,
+power straps, constraints, clocks, latency and function.
+Its views are written by the same ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - LEF, both levels
+     - unchanged: written from the trial's ECO databases by the hand-off's
+       own scripts, both LEFs are byte for byte release 1.0's
+       (``scripts/compare_lef.py``: same outline, 791 and 1,016 pins with
+       the same shapes, the same obstructions)
+   * - GDS, both levels
+     - take again: other hold cells, other scan wiring
+   * - Netlists, both levels
+     - take again: the tile's hold cells are HB delay cells, the top's
+       pixel input port buffers are HB4xp67, and every scan chain holds
+       the same flops in another order
+   * - SPEF, both levels
+     - take again, from the new layouts
+   * - Liberty at SS, TT and FF, both levels
+     - take again: the arcs of the new layouts (runs, Release 1.1 trial run)
+   * - Scan chain descriptions
+     - take again: the same chains, ports and lengths, with the flops in
+       another order, so test patterns made for release 1.0 do not apply
+   * - SDC, resolved, both modes
+     - take again: the same constraints, with the port delays resolved
+       against the new clock arrivals
+   * - RTL, model, testbench, source SDC
+     - unchanged
 
 Deliverables
 ------------
@@ -73,8 +121,8 @@ With the tools named in the README on the path, ``make signoff`` builds
 both levels from RTL to GDS, runs ``signoff`` with the release bars at each
 level and the own checks, and ``make handoff top-image`` then writes the views
 and the layout picture.
-From an empty build folder this took 3 h 17 min on this machine, and the
-hand-off 5 min more (runs, Release run).
+From an empty build folder this took 3 h 17 min on this machine for release
+1.0, and the hand-off 5 min more (runs, Release run).
 Every stage is rebuilt when the content of one of its inputs changes, and
 the stages are repeatable at a fixed thread count (``THREADS=4``,
 ``THREADS_ROUTE=8``).
@@ -82,6 +130,8 @@ the stages are repeatable at a fixed thread count (``THREADS=4``,
 Open items
 ----------
 
+Release 1.1's release run, one unbroken ``make signoff`` from a clean
+checkout of the commit that records its figures, has not been made.
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.

@@ -224,3 +224,30 @@ At the top's tree stage, scan by clock left 11 hold cells on shift paths;
 final combiners' own branches.
 Release 1.0 added most of its scan, combiner and tile-to-combiner hold cells
 after the tree, in the route stage and the ECO.
+
+Release 1.1
+-----------
+
+The release 1.1 trial run (runs, Release 1.1 trial run), ``7_eco.odb`` of
+each level.
+
+rc_tile, 720 hold cells (715 HB4xp67 and 5 BUFx2), against 1,749:
+
+=========================== ======= ========= ===========================================
+Path kind                   Cells   Endpoints Branches and skew at FF (ps, mean)
+=========================== ======= ========= ===========================================
+Input ports                 375     374       port to ``line1_gate`` 332 (21.4), to the
+                                              configuration port gate 38 (23.4)
+Delay line stage to stage   320     320       ``line1`` to ``line2`` 216 (26.1), ``line2``
+                                              to ``line3`` 104 (31.7)
+Scan shift (Q to SI)        24      22        from 558
+Arithmetic                  1       1
+=========================== ======= ========= ===========================================
+
+One delay cell now does the work of two or three BUFx2 on the input ports
+and the delay line, and the scan order takes the shift paths off the list
+but for 22 endpoints.
+The tree stage put in 678 hold cells, the route stage 22 and the ECO 20
+(release 1.0: 1,578, 132 and 40 BUFx2, with one ECO pin buffer).
+The tile's repair buffers are the same as in release 1.0 (1,346 against
+1,345), since the changes come after placement.

@@ -1,0 +1,144 @@
+Release 1.1 trial run
+=====================
+
+Release 1.1 changes the flow at the clock tree stage, the top's placement and
+the top's ECO, and nothing else (runs, Hold and repair buffers by cause): hold
+repair with delay cells at both levels, scan chains ordered by clock arrival,
+delay cells as the port buffers of the top's pixel inputs, and clock routes
+kept through the top ECO's reroute.
+The RTL, the testbenches, the constraints, the floorplans, the limits and
+every margin are those of release 1.0.
+
+This run is a trial of release 1.1, made to find its figures.
+It is not the release run: sign-off's ``record`` check compares a run's main
+figures with ``runs/signoff.csv`` (within 2%, a slack within 2% of the
+period), and release 1.1 moves power by more than that, so a release run
+can pass only once the new figures are committed.
+
+How it ran
+----------
+
+``make signoff`` in a fresh clone of commit e473807, with ``build/`` linked
+to an empty folder, from 12:42, with other runs beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Finished
+   * - ``rc_tile`` built to its ECO stage and streamed
+     -
+     - 14:00 (detailed route 56 min)
+   * - ``signoff run signoff/rc_tile.toml --release``
+     - SIGNOFF FAIL, 27 passed and ``record`` failed alone: ``power_mw``
+       12.67, recorded as 13.051 (within 0.261)
+     - 14:11, which stopped make
+   * - ``signoff run signoff/rc_tile.toml --record`` (a plain run, since the
+       tool refuses ``--record`` with ``--release``)
+     - SIGNOFF PASS, 27 passed, ``record`` not applicable: 15 figures
+       written to ``runs/signoff.csv``
+     - 14:15
+   * - ``make tile-views build/boarfish_rc/7_eco.gds``
+     - the top built to its ECO stage and streamed
+     - 16:00
+   * - ``signoff run signoff/boarfish_rc.toml`` (plain, own ``--out``)
+     - SIGNOFF FAIL: ``slack`` and ``electrical`` (below), every other
+       check passes
+     - 16:15
+
+The top's sign-off failed on these items::
+
+   fail slew/func/SS: 4 pins over; worst hold10379/Y 0.3719 ns (at most 0.32)
+   fail setup/func/SS: -0.005047 ns, u_fc1.f1[12]_reg/QN to u_fc1.ef2[10]_reg/D; 8 of 13053 endpoints miss
+   fail hold/func/FF: -0.014251 ns, in0_fog[1] to pipe0_regs[241]_reg/D; 21 of 12935 endpoints miss
+   fail hold/shift/FF: -0.038254 ns, scan_in[64] to u_cfg.u_req_sync.stage1/SI; 23 of 13005 endpoints miss
+
+Top ECO
+-------
+
+Before its ECO the top stood at setup -23.9 ps at SS and hold -25.5 ps at
+FF, and the ECO's repair, timed on the final stage's SPEF, cleared both.
+The ECO then routes the whole top again from fresh global routes, clock nets
+included (runs, Top level ECO), and the new clock routes were slower:
+``clk_channel_west``, the BUFx16f over the west half of the channel tree,
+took 82.2 ps at FF against 44.7 ps before, so the west strip's registers
+and tiles 0 to 3 clock 38 ps later.
+At ``pipe0_regs[241]_reg`` that turned a hold slack of +35.4 ps into -14.3
+ps, the shift path from ``scan_in[64]`` into the chain's first flop (the
+latest leaf net, which the scan order now puts first) missed by 38 ps, and
+hold cells put on the paths from tile 3 to tile 4, across the two halves
+of the channel tree, ended up driving 73 um of wire at 372 ps of slew.
+In release 1.0 the same reroute moved that buffer from 71.2 to 74.4 ps.
+
+``flow/boarfish_rc/eco.tcl`` now keeps the clock nets' routes through the
+reroute, so the clock stays as the repair saw it (commit a7d08b8).
+The ECO was run again with that change on the trial's final stage.
+
+The rerun's result is not recorded yet.
+
+Comparison with release 1.0
+---------------------------
+
+``scripts/compare_signoff.py`` lists every sign-off figure that moved by
+more than 1% or 1 ps.
+
+rc_tile, release run of release 1.0 against the tile's ``--record`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Why
+   * - ``placed_cells``
+     - 22,163
+     - 21,135 (-4.6%)
+     - 1,029 fewer hold cells: 720 where there were 1,749
+   * - ``cell_area_um2``, ``utilisation_pct``
+     - 2,943.7, 61.8
+     - 2,889.7 (-1.8%), 60.7
+     - 1,749 BUFx2 (127.5 um2) gave way to 715 HB4xp67 and 5 BUFx2
+       (73.3 um2)
+   * - ``power_mw``, ``workload_energy_nj``
+     - 13.051, 37.33
+     - 12.670 (-2.9%), 36.24
+     - combinational power -7.6% (fewer buffers switching with the data),
+       internal -4.1%, switching -1.1%, leakage -4.4%; sequential +1.4%,
+       the flops' SI pins on other nets
+   * - ``setup_slack_func_SS_ns``, ``_TT_ns``
+     - +27.9, +84.3 ps
+     - +29.3, +85.4 ps
+     - other hold cells on the paths that the worst setup paths share
+   * - ``hold_slack_func_SS_ns``, ``_TT_ns`` (and ``shift``)
+     - +14.4, +10.5 ps
+     - +11.7, +9.0 ps
+     - the worst hold paths at SS and TT now end on one delay cell where
+       two or three BUFx2 were; FF, the corner that hold repair aims at,
+       stays at +3.1 ps against +3.2
+   * - ``setup_slack_shift_*``
+     - +3,396 to +3,668 ps
+     - +3,338 to +3,637 ps
+     - shift paths hop between leaf nets in the new scan order, so their
+       longest wires are longer
+   * - ``port_skew_ns``
+     - 17.1 ps
+     - 19.5 ps
+     - the same tree, with its wires routed among other cells
+   * - ``vias``, ``wire_length_M3`` to ``_M6``
+     - 235,133
+     - 229,823 (-2.3%); M3 +3.5%, M4 -1.3%, M5 +2.4%, M6 -8.2%
+     - other routes; total wire length 119,969 um against 119,110 (+0.7%)
+   * - ``drc_stock_markers``
+     - 19,712
+     - 19,222 (-2.5%)
+     - markers of the kit's stock deck, which sign-off reads as a
+       reference, not violations (``drc_violations`` is 0 in both)
+   * - ``rtl_simulation_s``
+     - 0.191 s
+     - 0.139 s
+     - time on the machine, not a design figure
+
+The top's figures of this run are not signed off, so they are not compared
+here.

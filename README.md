@@ -16,10 +16,44 @@ The specification is `doc/plan.rst`, the ports and registers are in
 deliverables are listed in `doc/release.rst`, and the review findings with
 their tests are in `doc/design_review.rst`.
 
+## Releases
+
+| | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released; figures from the trial run at e473807 (runs/release_1_1.rst), in which the top failed sign-off |
+| Cells after routing, block | 393,141 | 375,667 |
+| Hold buffers, block | 30,343 | 13,494 |
+| Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
+| Power at TT, workload, tile / block | 13.051 / 216.04 mW | 12.670 / 209.74 mW |
+| Setup slack at SS, tile / top | +27.9 / +7.4 ps | +29.3 / -5.0 ps |
+| Hold slack at FF, tile / top | +3.2 / +7.7 ps | +3.1 / -14.3 ps (functional), -38.3 ps (shift) |
+
+Release 1.0 stays buildable: check out eb9140a (tag `release-1.0`) and run
+`make signoff`.
+Release 1.1 changes the flow at the clock tree stage and the top's
+placement, not the RTL, the constraints, the outline or the pins: hold repair
+with the kit's delay cells at both levels, scan chains ordered by clock
+arrival after the tree, and delay cells as the port buffers of the top's
+pixel inputs (runs/hold_causes.rst).
+
+### Release 1.1 targets
+
+The release 1.1 column is the trial run's: the tile signed off, the top
+built through its ECO but failing sign-off on hold, setup and slew after
+its ECO rerouted the clock (runs/release_1_1.rst), so its top figures are
+not signed off.
+
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
+| --- | --- | --- | --- |
+| Hold buffers, block (`make check-cell-total`) | 30,343 | at most 15,000 | 13,494 (tile 720, top 1,974) |
+| Cells after routing, block | 393,141 | fewer | 375,667 (tile 21,135, top 37,507) |
+| Cell area (sign-off `cell_area_um2`) | tile 2,943.7 um2, top 4,759.3 um2 | smaller at each level | tile 2,889.7 um2, top 4,675.5 um2 |
+| Power at TT, workload (sign-off `power_mw`) | tile 13.051 mW, block 216.04 mW | lower at both levels | tile 12.670 mW, block 209.74 mW |
+
 ## Targets and results
 
-Every figure below comes from the release run of release 1.0, at commit
-baf0851 (runs/release_run.rst).
+Every figure below is release 1.0's, from its release run at commit
+baf0851 (runs/release_run.rst); release 1.1's are in the tables above.
 
 | Target | Limit | Tile | Top | Run |
 | --- | --- | --- | --- | --- |
@@ -59,26 +93,37 @@ margins).
 44,988 flops, 309 clock gates, 3,131 clock tree cells, 30,343 hold buffers and
 24,517 repair buffers.
 
-## Release 1.0
+## Release status
 
-This commit is **release 1.0** of the block.
-Its figures come from one `make signoff` run in a clean clone of commit
-baf0851, from an empty build folder, with nothing changed while it ran: both
-levels were built from RTL to GDS, ECOs included, and gave SIGNOFF PASS with
-the release bars (`signoff run --release`), and every own check passed
+**Release 1.0** is commit eb9140a (tag `release-1.0`). Its figures come from
+one `make signoff` run in a clean clone of commit baf0851, from an empty
+build folder, with nothing changed while it ran: both levels were built from
+RTL to GDS, ECOs included, and gave SIGNOFF PASS with the release bars
+(`signoff run --release`), and every own check passed
 (runs/release_run.rst).
-`make handoff` then wrote the hand-off views from that build.
-The commits after baf0851 change only documents and one comment in
-`flow/checks.mk`, and at this commit make finds every stage of that build
-up to date.
-`.ci/run` passed on a clean clone at 8bb35cd (12 passed, 0 failed), and the
-commits after it change only documents and one comment in the mutant 10
-proof, which passes again after it.
-The RTL is the one frozen at commit a21cf7e.
+The commits from baf0851 to eb9140a change only documents and comments.
+
+**Release 1.1** takes area and power back from the hold and repair buffers
+(runs/hold_causes.rst) and is not released yet.
+Its flow was run in full once, as a trial at commit e473807
+(runs/release_1_1.rst): the tile passes every sign-off check and its
+figures are recorded in `runs/signoff.csv`.
+The top, built through its ECO in the same run, failed sign-off on hold
+(-14.3 ps at FF in functional mode, -38.3 ps in shift), setup (-5.0 ps at
+SS) and slew (372 ps on four hold cells): the ECO's reroute had routed the
+clock again, and the west half of the channel tree came out 38 ps slower
+than the timing that the repair had used.
+The ECO now keeps the clock routes (commit a7d08b8), and its rerun on the
+trial's final stage is recorded in runs/release_1_1.rst.
+What is left for the release: one unbroken `make signoff` from a clean clone
+of the commit that records both levels' figures, then `make handoff
+top-image` and `.ci/run`.
+The RTL is the one frozen at commit a21cf7e, and the testbenches and their
+cases are those of the lock (`signoff lock` passes).
 
 ## What is signed off and what is open
 
-Signed off, in the release run:
+Signed off, in the release run of release 1.0:
 
 * Both levels: SIGNOFF PASS rc_tile and SIGNOFF PASS boarfish_rc with the
   release bars, the top with the tile's own sign-off run beside it (`levels`)
@@ -101,7 +146,16 @@ Checked in CI and by make:
 * `make prove-mutant10`: top mutant 10 changes no output while `test_mode`
   is low (runs/mutant10_proof.rst).
 
-Open, none of them against sign-off:
+Open for release 1.1:
+
+* The top's sign-off after the ECO fix, then the release run from one
+  commit with both levels' figures recorded (Release status above).
+* The input ports of both levels keep one delay cell for each endpoint
+  (375 in the tile, about 680 at the top besides the 626 port delay cells),
+  and the tile's delay line one for each of 320 endpoints: their clock
+  branches stay 20 to 30 ps apart at FF (runs/hold_causes.rst).
+
+Open for both releases, none of them against sign-off:
 
 * Top mutant 10 stays a survivor of the mutant draw. It shows only after a
   `test_mode` pulse, which the specification follows with a reset, and no
