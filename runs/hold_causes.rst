@@ -251,3 +251,41 @@ The tree stage put in 678 hold cells, the route stage 22 and the ECO 20
 (release 1.0: 1,578, 132 and 40 BUFx2, with one ECO pin buffer).
 The tile's repair buffers are the same as in release 1.0 (1,346 against
 1,345), since the changes come after placement.
+
+boarfish_rc, 1,974 hold cells, all HB4xp67, against 2,359 (the trial's
+ECO stage; the rerun of the ECO with the clock routes kept, in runs,
+Release 1.1 trial run, holds the same cells):
+
+=========================== ======= ========= ===========================================
+Path kind                   Cells   Endpoints Branches and skew at FF (ps, mean)
+=========================== ======= ========= ===========================================
+Input ports                 1,311   671       625 port delay cells (626 were made at
+                                              placement, 625 remain HB4xp67) and one hold
+                                              cell for nearly every pixel input, 56 to 63 ps
+Others                      403     356       final combiner gate 0 to gate 1: 180 in
+                                              ``u_fc1`` (58.0)
+Tile to final combiner      128     67        tile 7's pins to the combiners' gate 0
+Tile to tile                64      64        tile 3 to tile 4 across the two halves of
+                                              the channel tree, put in by the ECO
+Scan shift (Q to SI)        63      63        from 428
+Top to tile                 2       2
+Unconstrained               3       0         no constrained path through them at FF
+=========================== ======= ========= ===========================================
+
+The top's repair buffers fell from 2,997 to 2,355, most of it the 624 input
+port buffers that are now delay cells (131 input port buffers are left, on
+the other inputs).
+
+Against the target
+------------------
+
+``make check-cell-total`` on the trial's final databases gives 13,494 hold
+buffers for the block (16 x 720 + 1,974), against 30,343 in release 1.0 and
+the target of at most 15,000, and 375,667 cells after routing against
+393,141.
+What stays is set by the clock tree, not by the repair: the input ports of
+both levels take one delay cell per endpoint against the 0 ps minimum input
+delay, because their registers clock 20 ps (tile) and 56 to 63 ps (top)
+after the data at FF, and the tile's delay line takes one per endpoint on
+320 of its 704 stage-to-stage paths, whose gated branches stay 26 to 32 ps
+apart.

@@ -75,7 +75,26 @@ In release 1.0 the same reroute moved that buffer from 71.2 to 74.4 ps.
 reroute, so the clock stays as the repair saw it (commit a7d08b8).
 The ECO was run again with that change on the trial's final stage.
 
-The rerun's result is not recorded yet.
+That rerun (``flow/boarfish_rc/eco.tcl`` at a7d08b8 on the trial's
+``6_final.odb``, streamed by the same script as make's rule, and signed off
+in a plain run with its own ``--out``) fixed hold: every hold item of the
+top's sign-off passes, at every corner in both modes.
+Two items still fail::
+
+   fail slew/func/SS: 24 pins over; worst hold10379/Y 0.3719 ns (at most 0.32), u_fc1.f1[22]_reg/SI 0.3314 ns (at most 0.32)
+   fail setup/func/SS: -0.001871 ns, u_fc0.ef2[19]_reg/QN to u_fc0.ab3[48]_reg/D; 2 of 13053 endpoints miss, by 0.003437 ns in all
+
+The slew misses are the ECO's own: it put HB4xp67 delay cells, whose drive
+is weak, in front of tile 4's ``rs_in_tag`` pins at the channel, 73 um from
+the pins (hold10379 and four more), and it repairs electrical limits before
+hold, not after.
+Of the other 19 pins, 18 are on one net of ``u_fc0``, the QN of
+``gen_source[2].u_source.component_reg`` with 17 loads, at 330 ps once
+routed, and one is the SI pin of ``u_fc1.f1[22]_reg``.
+The setup miss of 1.9 ps is in the final combiner, where the ECO's
+setup repair left 0 ps on estimated parasitics.
+Both call for one more change to the ECO (design repair after hold repair,
+and a setup margin) and a rerun of the top's ECO stage.
 
 Comparison with release 1.0
 ---------------------------
@@ -140,5 +159,57 @@ rc_tile, release run of release 1.0 against the tile's ``--record`` run:
      - 0.139 s
      - time on the machine, not a design figure
 
-The top's figures of this run are not signed off, so they are not compared
-here.
+boarfish_rc, release run of release 1.0 against the sign-off of the ECO
+rerun, which fails (above), so these figures are measured, not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 trial
+     - Why
+   * - ``placed_cells``, ``cell_area_um2``
+     - 38,533, 4,759.3
+     - 37,507 (-2.7%), 4,675.5 (-1.8%)
+     - 624 fewer BUFx2 port buffers, their delay cells counting as hold
+       cells; 1,974 hold cells against 2,359
+   * - ``power_mw``, ``macro_power_mw``, ``workload_energy_nj``
+     - 216.04, 208.82
+     - 209.74 (-2.9%), 202.72 (-2.9%)
+     - the sixteen tiles at 12.67 mW each; the top's own cells 7.02 mW
+       against 7.23: combinational -14.7% (fewer delay and port cells
+       switching with the pixels), internal -3.1%, switching -2.3%, clock
+       +1.8%
+   * - ``ir_drop_pct``
+     - 0.74%
+     - 0.67%
+     - the lower power over the same grid
+   * - ``setup_slack_func_*``, ``setup_slack_shift_*``
+     - +7.4 ps at SS
+     - -1.9 ps at SS, 9 to 18 ps less at every corner
+     - the worst paths, in the final combiners, now carry the ECO's own
+       repair margin of 0 ps on estimated parasitics (above)
+   * - ``hold_slack_func_FF_ns`` and shift
+     - +7.7 ps
+     - +4.8 ps; +9.0 and +5.6 ps better at SS and TT
+     - other endpoints are the worst; the ECO repairs to 12 ps on its own
+       session's timing
+   * - ``clock_latency_ns``, ``clock_skew_ns``, ``clock_slew_ps``,
+       ``port_skew_ns``
+     - 521.7, 97.7, 35.1, 48.9
+     - 529.6, 119.9, 28.9, 64.8
+     - the top's tree, built again against the new tile's views (strip
+       level 28.7 ps against 30.8 ps, east strip balanced to 10.7 ps
+       against -5.0 ps), and routed again; the ``clocks`` check passes, and
+       the causes of each figure were not traced further
+   * - ``wire_length_um`` and by layer, ``vias``, ``wire_capacitance_*``
+     - 282,329 um
+     - 289,961 um (+2.7%; M3 +7.3%, M5 +7.4%), vias -2.8%, capacitance
+       +2.3%
+     - the scan chains in clock order hop between the top's leaf nets,
+       which lie further apart than the tile's
+   * - ``drc_stock_markers``
+     - 233,448
+     - 230,965 (-1.1%)
+     - the stock deck's reference markers; ``drc_violations`` is 0

@@ -20,13 +20,13 @@ their tests are in `doc/design_review.rst`.
 
 | | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released; figures from the trial run at e473807 (runs/release_1_1.rst), in which the top failed sign-off |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released; figures from the trial run at e473807 and the rerun of its top ECO at a7d08b8 (runs/release_1_1.rst), in which the top still fails sign-off |
 | Cells after routing, block | 393,141 | 375,667 |
 | Hold buffers, block | 30,343 | 13,494 |
 | Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
 | Power at TT, workload, tile / block | 13.051 / 216.04 mW | 12.670 / 209.74 mW |
-| Setup slack at SS, tile / top | +27.9 / +7.4 ps | +29.3 / -5.0 ps |
-| Hold slack at FF, tile / top | +3.2 / +7.7 ps | +3.1 / -14.3 ps (functional), -38.3 ps (shift) |
+| Setup slack at SS, tile / top | +27.9 / +7.4 ps | +29.3 / -1.9 ps |
+| Hold slack at FF, tile / top | +3.2 / +7.7 ps | +3.1 / +4.8 ps |
 
 Release 1.0 stays buildable: check out eb9140a (tag `release-1.0`) and run
 `make signoff`.
@@ -38,10 +38,9 @@ pixel inputs (runs/hold_causes.rst).
 
 ### Release 1.1 targets
 
-The release 1.1 column is the trial run's: the tile signed off, the top
-built through its ECO but failing sign-off on hold, setup and slew after
-its ECO rerouted the clock (runs/release_1_1.rst), so its top figures are
-not signed off.
+The release 1.1 column is the trial run's, with the top after the rerun of
+its ECO: the tile signed off, the top failing sign-off on slew and setup
+(runs/release_1_1.rst), so its top figures are not signed off.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
 | --- | --- | --- | --- |
@@ -113,8 +112,12 @@ The top, built through its ECO in the same run, failed sign-off on hold
 SS) and slew (372 ps on four hold cells): the ECO's reroute had routed the
 clock again, and the west half of the channel tree came out 38 ps slower
 than the timing that the repair had used.
-The ECO now keeps the clock routes (commit a7d08b8), and its rerun on the
-trial's final stage is recorded in runs/release_1_1.rst.
+The ECO now keeps the clock routes (commit a7d08b8).
+Rerun on the trial's final stage, it passes every hold item of the top's
+sign-off, and two items still fail: slew (24 pins up to 372 ps, five of
+them weak delay cells that the ECO put 73 um from their loads) and setup
+(-1.9 ps at SS on two endpoints in a final combiner), which call for design
+repair after the ECO's hold repair and a setup margin (runs/release_1_1.rst).
 What is left for the release: one unbroken `make signoff` from a clean clone
 of the commit that records both levels' figures, then `make handoff
 top-image` and `.ci/run`.
@@ -148,8 +151,8 @@ Checked in CI and by make:
 
 Open for release 1.1:
 
-* The top's sign-off after the ECO fix, then the release run from one
-  commit with both levels' figures recorded (Release status above).
+* The top's sign-off: slew and setup after its ECO (Release status above),
+  then the release run from one commit with both levels' figures recorded.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
