@@ -298,3 +298,57 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 0
      - 4,759.3
+   * - tile_cts_hb_scan
+     - tile tree stage on release 1.0's placement: delay cells in hold repair, scan by clock (runs, Hold and repair buffers by cause)
+     - 5_cts
+     - +19.8
+     - 0.0
+     - +6.0
+     - n/a
+     - n/a
+     - 2,908.1
+   * - tile_cts_gate_split
+     - the same with the delay line's gates split eight ways, left out
+     - 5_cts
+     - +19.1
+     - 0.0
+     - +7.5
+     - n/a
+     - n/a
+     - 2,937.2
+   * - top_cts_scan_ports
+     - top tree stage on release 1.0's placed netlist placed again: scan by clock, delay-cell pixel port buffers, release 1.0's tile views
+     - 5_cts
+     - +1.0
+     - 0.0
+     - +5.9
+     - n/a
+     - n/a
+     - 4,699.3
+   * - tile_trial_1_1
+     - release 1.1 trial at e473807: tile sign-off PASS but for record, then recorded (runs, Release 1.1 trial run)
+     - SIGNOFF PASS (plain)
+     - +29.3
+     - 0.0
+     - +3.1
+     - n/a
+     - 0
+     - 2,889.7
+   * - top_trial_1_1
+     - release 1.1 trial at e473807: the ECO routed the clock again; SIGNOFF FAIL on slack and electrical
+     - 7_eco
+     - -5.0
+     - -33.2
+     - -38.3
+     - n/a
+     - 0
+     - 4,675.5
+   * - top_ecofix_1_1
+     - the trial's top ECO rerun with the clock routes kept (a7d08b8): SIGNOFF FAIL on slack (setup) and electrical (slew), hold passes
+     - 7_eco
+     - -1.9
+     - -3.4
+     - +4.8
+     - n/a
+     - 0
+     - 4,675.5
