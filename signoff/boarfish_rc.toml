@@ -25,7 +25,7 @@ sdc = ["constraints/boarfish_rc.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched by location after global placement, then put in order of clock arrival after the clock tree"
 
 [[allow]]
 what = "constant_output"

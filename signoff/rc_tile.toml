@@ -57,4 +57,4 @@ sdc = ["constraints/rc_tile.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, then put in order of clock arrival after the clock tree"

@@ -191,9 +191,11 @@ a file date, and the stages repeat exactly at a fixed thread count
 | `make prove-mutant10` | the formal proof for top mutant 10 |
 | `make top-image` | the top's picture above, from its final GDS |
 
-To rebuild release 1.0 from a clean checkout, run `make signoff` and then
-`make handoff top-image`.
-In the release run `make -j2 signoff` took 3 h 17 min from an empty build
+To rebuild release 1.0, check out eb9140a (tag `release-1.0`) in a clean
+clone and run `make signoff`, then `make handoff top-image`.
+At this commit `make signoff` builds the release 1.1 flow, whose top does
+not pass sign-off yet (Release status).
+In release 1.0's release run `make -j2 signoff` took 3 h 17 min from an empty build
 folder (the Makefile runs one tool at a time, so `-j2` changed nothing): the
 tile and its sign-off 1 h, the top's stages 1 h 36 min, of which detailed
 route and the ECO with its reroute took about 40 minutes each, the top's
