@@ -123,6 +123,8 @@ of the commit that records both levels' figures, then `make handoff
 top-image` and `.ci/run`.
 The RTL is the one frozen at commit a21cf7e, and the testbenches and their
 cases are those of the lock (`signoff lock` passes).
+`.ci/run` passed on a clean clone at 004c3d3 (12 passed, 0 failed); the
+commits after it change only documents.
 
 ## What is signed off and what is open
 
