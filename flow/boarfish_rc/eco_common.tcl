@@ -118,3 +118,58 @@ proc limit_violators {} {
     }
     return [lsort -unique $pins]
 }
+
+# Tile to tile hold
+# The tiles' Liberty models carry no on-chip variation inside the tile: write_timing_model wrote
+# the same rc_tile_FF.lib with the SDC's 5% derates as without them, and at the top no derate
+# reaches a model's arcs. The launch tile's clock to output and the capture tile's hold
+# requirement therefore read 21 ps kinder at FF on the models than in flat timing with the
+# tiles' own netlists and parasitics. In the first run of release 1.1's make flow the paths from
+# tile 3 into tile 4 of both pipes, whose clocks come from the two halves of the channel tree
+# 74 ps apart, read +19.5 ps on the models and -1.7 ps flat (u_tile_p0_s4/rs_in_tag[13],
+# make check-flat-timing). Each tile input that another tile drives and that stands under the
+# floor on the models gets a buffer in front of it, placed at the pin. Returns the pins with
+# their slack before the buffer.
+proc tile_input_delay_cells {floor cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set targets {}
+    foreach pin [get_pins u_tile_*/*] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set from_tile 0
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output"
+                    && [string match u_tile_* [get_full_name [get_cells -of_objects $other]]]} {
+                set from_tile 1
+            }
+        }
+        if {!$from_tile} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $floor} {
+            lappend targets [get_full_name $pin] $slack
+        }
+    }
+    set index 0
+    foreach {name slack} $targets {
+        set slash [string first / $name]
+        set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] \
+            findITerm [string range $name [expr {$slash + 1}] end]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "tile_input_delay_cells: $name has no shape"
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name tile_hold_$index -net_name tile_hold_net
+        incr index
+    }
+    return $targets
+}
