@@ -52,20 +52,20 @@ $(HANDOFF_DIR)/$(1)/$(3): $(HANDOFF_STAMPS)/$(1)/$(2).sha256
 	cp $(strip $(4)) $$@
 endef
 
-# $(call handoff_check,LEVEL,MODE): the hand-off SDC read back in sta against the project's SDC
+# $(call handoff_check,LEVEL,MODE): the hand-off SDC read back against the project's SDC
 define handoff_check
 $(1)_$(2)_CHECK_INPUTS := flow/handoff_check.tcl $($(1)_SETUP) flow/backend.tcl flow/$(1)/backend.tcl \
     constraints/$(1).$(2).sdc $(SIGNOFF_SDC) $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v .spef .$(2).sdc) \
-    $(if $(filter boarfish_rc,$(1)),$(HANDOFF_DIR)/rc_tile/rc_tile_SS.lib)
+    $(if $(filter boarfish_rc,$(1)),$(HANDOFF_DIR)/rc_tile/rc_tile_SS.lib $(HANDOFF_DIR)/rc_tile/rc_tile.lef)
 
 $(HANDOFF_STAMPS)/$(1)/$(2)_check.sha256: $$(filter $(HANDOFF_DIR)/%,$$($(1)_$(2)_CHECK_INPUTS)) FORCE
-	@$(STAMP) $$@ --value 'sta $(STA_VERSION)' --value 'THREADS=$(THREADS)' $$($(1)_$(2)_CHECK_INPUTS)
+	@$(STAMP) $$@ --value '$(strip $(TOOLS))' --value 'THREADS=$(THREADS)' $$($(1)_$(2)_CHECK_INPUTS)
 
 $(HANDOFF_REPORTS)/$(1).$(2)_sdc.txt: $(HANDOFF_STAMPS)/$(1)/$(2)_check.sha256
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
 	LEVEL=$(1) BUILD_DIR=$(BUILD) MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) REPORT=$$@ \
-	    TILE_LIBERTY=$(HANDOFF_DIR)/rc_tile/rc_tile_SS.lib \
-	    $(STA) flow/handoff_check.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_check.log 2>&1 \
+	    TILE_LIBERTY=$(HANDOFF_DIR)/rc_tile/rc_tile_SS.lib TILE_LEF=$(HANDOFF_DIR)/rc_tile/rc_tile.lef \
+	    $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_check.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/$(1)/$(2)_check.log; exit 1; }
 	@cat $$@
 endef

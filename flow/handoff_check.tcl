@@ -6,6 +6,19 @@ set handoff_dir $::env(HANDOFF_DIR)
 set tolerance 0.5
 
 # Hand-off netlist, Liberty and parasitics
+# The check runs in OpenROAD with the kit's LEF and the tile's abstract, as the hand-off SDC was
+# written and as sign-off reads the project's SDC: the SDC helper leaves hardened blocks out of
+# the mean clock arrival only where it finds them in the database. Read in sta alone, the
+# project's SDC counted the tiles' clock pins into the mean (25 ps earlier at SS on release
+# 1.1's top), took its port references from other registers than the hand-off SDC, and the
+# shift mode's worst hold (scan_in[64]) came out 2.9 ps apart.
+read_lef $tech_lef
+foreach vt $flavours {
+    read_lef [cell_lef $vt]
+}
+if {$level eq "boarfish_rc"} {
+    read_lef $::env(TILE_LEF)
+}
 set libraries {}
 foreach vt $flavours {
     lappend libraries {*}[corner_liberty_files $vt SS]
