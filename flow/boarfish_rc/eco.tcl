@@ -15,8 +15,6 @@ set eco_setup_margin 10
 # final combiners at -2.1 ps at FF where this stage, on the tiles' timing views, had repaired
 # hold to +4.7 ps.
 set eco_hold_margin 12
-set tile_hold_floor 28
-set tile_targets {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -103,10 +101,6 @@ if {$failing} {
         }
     }
 
-    # Tile to tile hold (flow/boarfish_rc/eco_common.tcl): the floor is the 21 ps by which the
-    # tiles' models read those paths kinder than flat timing, and 7 ps for the reroute.
-    set tile_targets [tile_input_delay_cells $tile_hold_floor $hold_buffer]
-
     # Reroute
     # Routing only the changed nets stopped in its third pass on a pin of an untouched net that
     # had no access point left (DRT-1231). The whole top is routed again from fresh global
@@ -159,15 +153,8 @@ set channel [open $reports_dir/eco_route.txt w]
 puts $channel [format "%-22s %d" repaired $failing]
 puts $channel [format "%-22s %d" route_markers $route_markers]
 puts $channel [format "%-22s %d" hold_pin_buffers $index]
-puts $channel [format "%-22s %d" tile_pin_buffers [expr {[llength $tile_targets] / 2}]]
 puts $channel [format "%-22s %d" nets_changed $rerouted]
 puts $channel [format "%-22s %d" drc_markers $markers]
-close $channel
-set channel [open $reports_dir/eco_tile_pins.txt w]
-puts $channel "# tile inputs driven by another tile that took a buffer, with their hold slack before it (ps)"
-foreach {name slack} $tile_targets {
-    puts $channel [format "%-36s %7.1f" $name $slack]
-}
 close $channel
 if {$markers > 0} {
     puts "the ECO route left $markers DRC markers (reports/eco_drc.rpt)"
