@@ -19,8 +19,10 @@ Both levels give SIGNOFF PASS with the release bars in that run.
 Release 1.1 against release 1.0
 -------------------------------
 
-Release 1.1 is not released yet; its runs are in runs, Release 1.1 runs,
-where each of its levels' layouts is signed off on its own.
+Release 1.1 is not released: its make flow gives SIGNOFF PASS with the
+release bars at both levels, but flat timing misses hold at FF by 1.7 ps
+from tile 3 into tile 4 (runs, Release 1.1 runs); a chip should not take
+its views until it is released.
 It has the same RTL, ports, pins, outline, power straps,
 constraints, clocks and latency as release 1.0.
 Its layouts hold fewer hold and repair buffers: the tile's hold repair uses
@@ -29,13 +31,14 @@ and each scan chain holds the same flops in the order of their clock
 arrival.
 A chip that used release 1.0 takes again the GDS, netlists, SPEF, Liberty
 models, resolved SDC and scan chain descriptions of both levels; the LEF
-of both levels, written from the trial's databases, is byte for byte release
-1.0's, so the chip's floorplan does not change.
+of both levels, written from the layouts of the make flow at 5db2942, is
+byte for byte release 1.0's, so the chip's floorplan does not change.
 Test patterns made on release 1.0's scan chain descriptions do not apply to
 release 1.1, since the flops of each chain shift in another order.
 The figures below are release 1.0's.
-Those of release 1.1 that an integrator budgets with, from the sign-off of
-each level's layout (runs, Release 1.1 runs):
+Those of release 1.1 that an integrator budgets with, from the sign-off and
+the own checks of the make flow's layouts at 5db2942 (runs, Release 1.1
+runs):
 
 ================================ ================== ==================
 Figure                           Release 1.0        Release 1.1
@@ -47,11 +50,15 @@ Power, one tile, TT, workload    13.05 mW           12.67 mW
 Static drop, block               0.74% (5.2 mV)     0.67% (4.7 mV)
 Clock latency, top flops, SS     521.7 ps           529.6 ps
 Cells after routing, block       393,141            375,667
+Clock insertion, ``clk``, SS     567.5 ps           582.7 ps (limit 595)
+Flat hold at FF, block           +7.5 ps            -1.7 ps (not met)
 ================================ ================== ==================
 
-The project's own checks (flat timing across the hierarchy, clock insertion
-from the ``clk`` pin, scan shift) have not been run on release 1.1's top
-layout.
+The flat-timing miss lies inside the block, between two tiles, and does
+not show at the block's pins: flat timing reads those paths 21 ps worse at
+FF than the tiles' Liberty models, which leave out the on-chip variation
+inside the tile.
+Scan shift through every chain and four-state reset pass on that layout.
 
 
 Views

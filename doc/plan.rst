@@ -926,6 +926,13 @@ In release 1.1 the top's ECO keeps the clock routes through its reroute,
 and then, in a session of its own, swaps cells for their SLVT twins, which
 keep every wire, where the reroute alone left setup under 5 ps at SS or a
 pin over the slew limit (runs, Release 1.1 runs).
+Release 1.1's make flow at 5db2942 gives SIGNOFF PASS at both levels, but
+flat timing misses hold at FF by 1.7 ps from tile 3 into tile 4: the route
+stage puts the east branch of the channel tree's root net on M4 and the
+west branch on M6, so tile 4 is clocked 74.5 ps after tile 3 at FF, and
+the tiles' Liberty models, which
+leave out the on-chip variation inside the tile, read those paths 21 ps
+kinder than flat timing (runs, Release 1.1 runs, Flat timing at FF).
 The output registers are moved next to their pins after global placement,
 and the occupancy counters take a copy of the output valid carried west in
 two registers, which removed misses of 55 ps and 99 ps on those paths.

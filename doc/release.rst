@@ -12,16 +12,14 @@ The RTL is the one frozen at commit a21cf7e.
 
 Release 1.1, from the same RTL, takes back area and power from the hold and
 repair buffers of release 1.0 (runs, Hold and repair buffers by cause).
-It is not released yet.
-Its layouts are signed off level by level: the tile with the release bars
-in the release run at commit 23dd9c1, and the top as the trial run built it
-with the SLVT twins of its ECO, in a plain sign-off run (runs, Release 1.1
-runs).
-That release run stopped in the top's ECO stage, and its resumption failed
-the top's routing, DRC and LVS on a database written after extraction,
-which commit cab9d19 corrects.
-The release itself waits for one unbroken ``make signoff`` from a clean
-checkout of one commit.
+It is not released.
+The make flow at commit 5db2942 builds both levels and gives SIGNOFF PASS
+with the release bars at both, but the project's flat timing, one of
+release 1.0's bars, misses hold at FF by 1.7 ps on paths from tile 3 into
+tile 4, which sign-off reads at +19.5 ps from the tiles' Liberty models
+(runs, Release 1.1 runs, Flat timing at FF).
+The release waits for that fix and for one unbroken ``make signoff`` from a
+clean checkout of one commit.
 
 What an integrator takes again with release 1.1
 -----------------------------------------------
@@ -37,8 +35,9 @@ Its views are written by the same ``make handoff``.
    * - View
      - Release 1.1 against release 1.0
    * - LEF, both levels
-     - unchanged: written from the trial's ECO databases by the hand-off's
-       own scripts, both LEFs are byte for byte release 1.0's
+     - unchanged: written by ``make handoff`` from the layouts of the make
+       flow at 5db2942 (and before that from the trial's), both LEFs are
+       byte for byte release 1.0's
        (``scripts/compare_lef.py``: same outline, 791 and 1,016 pins with
        the same shapes, the same obstructions)
    * - GDS, both levels
@@ -129,16 +128,22 @@ and the layout picture.
 From an empty build folder this took 3 h 17 min on this machine for release
 1.0, and the hand-off 5 min more (runs, Release run).
 Every stage is rebuilt when the content of one of its inputs changes, and
-the stages are repeatable at a fixed thread count (``THREADS=4``,
-``THREADS_ROUTE=8``).
+the stages repeat exactly at a fixed thread count (``THREADS=4``,
+``THREADS_ROUTE=8``) in every run compared but one, whose tile clock tree
+stage mirrored one cell fewer (runs, Release 1.1 runs, The tile's ECO
+route).
 
 Open items
 ----------
 
-Release 1.1's release run, one unbroken ``make signoff`` from a clean
-checkout of one commit, has not been made: the run at 23dd9c1 stopped in the
-top's ECO stage, and its resumption at 5ea3ef3 failed the top's routing,
-DRC and LVS (runs, Release 1.1 runs).
+Release 1.1 is held by flat timing at FF (hold -1.7 ps from tile 3 into
+tile 4 of both pipes): the route stage puts the two branches of the
+channel tree's root net on different layers, so tile 4 is clocked 74.5 ps
+after tile 3 at FF, and the tiles' Liberty models leave out the on-chip
+variation inside the tile, so sign-off and the top's repairs read those
+paths 21 ps kinder than flat timing (runs, Release 1.1 runs).
+Its release run, one unbroken ``make signoff`` from a clean checkout of one
+commit, has not been made.
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.

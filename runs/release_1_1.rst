@@ -211,6 +211,156 @@ The twins stage's own trial had read a database written so (the trial's
 rerouted top), and wrote a DEF and a netlist byte for byte those of the
 layout that passed sign-off; the make flow at cab9d19 has not been run.
 
+The make flow at 5db2942
+-----------------------
+
+``make signoff`` in a fresh clone of commit 5db2942 (the flow of cab9d19),
+with ``build/`` linked to an empty folder, from 23:27.
+It built the tile as every run of release 1.1 before it and gave SIGNOFF
+PASS rc_tile with the release bars (28 checks, ``record`` included) at
+01:22, and it was stopped at 01:55 in the top's detailed route, once the
+run below had shown that it would fail the own checks.
+
+Beside it, the build of the resumed run was copied and brought to 5db2942
+in a clone of its own (the resumed build's tile and top up to the final
+stage are byte for byte those of every run of release 1.1), and ``make
+signoff-top``, ``make own-checks-final`` and ``make handoff top-image`` run
+there.
+Make rebuilt only the top's two ECO stages and what follows them.
+
+* The ECO stages wrote a ``7_eco.def`` and a ``7_eco.v`` byte for byte
+  those of the layout that passed sign-off and gave the recorded figures
+  (Twins after the reroute): 1,856 nets changed, no DRC marker, 67 SLVT
+  twins, 7 of them drivers for slew, none taken back.
+* ``signoff run signoff/boarfish_rc.toml --release``: SIGNOFF PASS
+  boarfish_rc, 30 checks passed (``drc``, ``routing``, ``lvs`` and
+  ``record`` among them), with setup +5.3 ps at SS, hold +4.8 ps at FF,
+  37,507 placed cells, 4,675.5 um2 and 209.74 mW.
+* Own checks: scan shift through all 70 chains of the top and the 4 of the
+  tile, four-state reset at both levels, cell total and clock insertion
+  passed; flat timing failed at FF in both modes (below).
+* ``make handoff`` stopped on its read-back of the top's shift SDC (below).
+
+The own checks' figures::
+
+   cell total: 375,667 cells (tile 21,135, top 37,507); hold buffers 13,494
+     (tile 720, top 1,974), repair buffers 23,891
+   clock insertion, clk pin to any flop, flat: 582.7 ps SS, 457.0 ps TT,
+     390.7 ps FF (limit 595 ps at SS); tile 238.2 ps SS (share 250 ps)
+   flat timing   func SS  setup +5.3 ps    hold +27.5 ps  PASS
+                 func FF  setup +232.4 ps  hold -1.7 ps   FAIL (TNS -8.1 ps)
+                 shift SS setup +541.3 ps  hold +27.5 ps  PASS
+                 shift FF setup +665.0 ps  hold -1.7 ps   FAIL (TNS -8.1 ps)
+
+Flat timing at FF
+~~~~~~~~~~~~~~~~~
+
+Every failing endpoint is a flop of tile 4 fed by tile 3 of the same pipe,
+first ``u_tile_p0_s4/line1_tag[13]_reg`` from
+``u_tile_p0_s3/rs_out_tag[13]_reg`` at -1.7 ps, then the same bit of pipe 1
+at -1.5 ps and ``rs_in[33]``, ``rs_in[35]`` and others down to -0.6 ps.
+Sign-off, which times the tiles from their Liberty models, reads the same
+path at +19.5 ps, and the top's ECO repairs hold on the same models, so it
+saw nothing to repair there.
+Two things make the 21 ps:
+
+* The models carry no on-chip variation inside the tile.
+  ``write_timing_model`` wrote the same ``rc_tile_FF.lib`` from a session
+  that read the tile's SDC with its 5% derates and from one that dropped
+  them, and at the top a derate set on the tile instances moved none of
+  their arcs.
+  The model gives 167.9 ps from tile 3's clock pin to ``rs_out_tag[13]``
+  where flat timing, derated early, finds about 159 ps; on the capture side
+  the model's hold requirement at ``rs_in_tag[13]`` is 75.6 ps where flat
+  timing, with tile 4's own tree and input cell derated, needs about 87 ps.
+* The two tiles sit either side of the split of the channel tree: at FF
+  tile 3's clock pin is reached through ``clk_channel_west`` at 157.6 ps and
+  tile 4's through ``clk_channel_east`` at 232.1 ps, 74.5 ps later. That
+  leaves the pair with the least hold slack of any two tiles (of the 441
+  tile inputs under 40 ps on the models, 433 are tile 4's), so the missing
+  variation shows there first.
+
+Release 1.0 passed flat timing at +7.5 ps; how its channel tree's nets
+were routed and what the pair read on its models were not looked up.
+
+Two fixes were tried and not kept:
+
+* A buffer in front of every tile input that another tile drives and whose
+  hold on the models was under 28 ps (commit 9463b69, reverted at 38d9aff).
+  There were 361 such inputs, all of tile 4.
+  The gaps between tile columns are 4.54 um wide with 2.16 um keep-outs
+  from each tile, so they hold no site, and legalisation put the buffers up
+  to 76 um away in the middle channel; the incremental global route of the
+  ECO then took the non-default rule off ``clk`` to reduce congestion and
+  had not finished after 20 minutes, and the run was stopped.
+* The SLVT twin of ``clk_channel_east`` or the RVT twin of
+  ``clk_channel_west``, which would keep every wire, measured in a session
+  on the signed-off top: tile 3 to tile 4 gained 4.5 and 6.2 ps on the
+  models, and the top's worst hold at FF fell from +4.8 ps to +2.5 ps and
+  to -0.7 ps on other paths between the halves.
+
+The 74.5 ps come from the route, not from the tree as built: after the
+clock tree stage the tiles' clock pins lay within 27.5 ps of each other at
+FF on placement estimates (``reports/cts_summary.txt``).
+They arise on the root net of the channel tree, which ``clk_channel``
+drives to the two half buffers 150 um either side of it: the router put
+its west branch on M6 (1,782 ohm in the extraction) and its east branch on
+M4 (2,748 ohm), and at FF the east half buffer's input sees 67.2 ps of wire
+delay and a 203 ps slew, where the west one sees 19.9 ps and 72 ps.
+The nets of the two halves themselves are alike (2.5 kohm each, 27 and
+23 fF).
+So the fix belongs to the route stage: the channel tree's root and branch
+nets kept to the same low-resistance layer on both sides, so that tile 4
+is not clocked later than the tree meant.
+It has not been made or tried in a full route.
+
+Hand-off SDC read-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` reads each resolved SDC back against the project's SDC
+and stops when their worst slacks differ by more than 0.5 ps.
+On this top the shift mode's worst hold, ``scan_in[64]`` into
+``u_cfg.u_req_sync.stage1``, came out at 4.01 ps with the project's SDC and
+6.90 ps with the hand-off SDC.
+The port delays count from the register nearest the mean clock arrival,
+and the SDC helper leaves hardened blocks out of that mean only where it
+finds them in the database: the read-back ran in sta alone, where the
+tiles' clock pins counted into the mean (503.6 ps against 528.8 ps), and
+the project's SDC took ``bus_return_data[31]_reg`` as its reference where
+the hand-off SDC, written in OpenROAD, names ``column_wdata[2]_reg``.
+Since commit d73a63d the read-back runs in OpenROAD with the kit's LEF and
+the tile's abstract, as the writer and sign-off do, and both modes of both
+levels agree to 0.00 ps on this top.
+
+The tile's ECO route
+~~~~~~~~~~~~~~~~~~~~
+
+A clean run at 9463b69 (started at 01:55 to carry the first fix above)
+stopped in the tile's ECO stage: its detailed route ended on ``DRT-1231``,
+a pin without an access point (``line1_regs[131]_reg/SE``, on a net that
+the ECO had not touched).
+Its clock tree stage had written another ``5_cts.odb`` than the run at
+5db2942 and the resumed run from the same placement: the detailed placement
+after the tree mirrored 4,289 cells where they mirrored 4,290, and no other
+figure in the stage's log differs.
+Other runs shared the machine with it, as with earlier runs, so the stages
+repeat exactly at a fixed thread count only as far as the runs compared so
+far have shown, and the same commit can give a different tile.
+A trial of the tile's ECO stage that, on ``DRT-1231``, destroyed the wire
+of the reported pin's net (``net105``, the scan enable), routed the tile
+globally again and ran the detailed route once more (not committed) got
+past the error, but its detailed route stood at 97 markers from its first
+iterations to its 60th and last: 95 of them M1 and M2 spacing between
+clock nets and the supply rails, one short and one cut spacing.
+The route stage of that tile had ended with none.
+The ECO stage of the other runs' tile, from its 4,290 mirrored cells,
+routes with no marker.
+So a tile that differs by one mirrored cell can leave the tile's ECO
+unroutable as it is written; the ECO stage needs a fallback that routes
+the tile's signal nets again from fresh global routes, as the top's ECO
+does, and the clock tree stage's placement needs to repeat exactly. Neither
+has been made.
+
 Comparison with release 1.0
 ---------------------------
 

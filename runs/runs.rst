@@ -388,3 +388,39 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 29,627 (V1.M2.EN.2)
      - 4,675.5
+   * - release_1_1_clean_5db2942
+     - make signoff in a clean clone of 5db2942: tile SIGNOFF PASS with the release bars (28 checks); stopped in the top's detailed route once top_make_5db2942 had failed flat timing
+     - 6_route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top_make_5db2942
+     - the top's ECO stages by make at 5db2942 on a copy of release_1_1_resumed's build: layout byte for byte top_twins2_1_1's, SIGNOFF PASS with the release bars (30 checks); flat timing FAIL, hold -1.7 ps at FF from tile 3 into tile 4
+     - 7_eco
+     - +5.3
+     - 0.0
+     - +4.8 (flat -1.7)
+     - n/a
+     - 0
+     - 4,675.5
+   * - top_tilebuf_9463b69
+     - the same with a buffer in front of each tile input under 28 ps of hold on the tiles' models (361 buffers, legalized up to 76 um away): stopped in the ECO's incremental global route after 20 minutes; reverted
+     - 7_eco_route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release_1_1_clean_9463b69
+     - make signoff in a clean clone of 9463b69: the tile's clock tree stage mirrored one cell fewer, and its ECO route stopped on DRT-1231
+     - 7_eco (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

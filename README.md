@@ -20,7 +20,7 @@ their tests are in `doc/design_review.rst`.
 
 | | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released; each level's layout signed off on its own: the tile in the release run at 23dd9c1 (SIGNOFF PASS, release bars), the top in the trial's ECO output with the SLVT twins (SIGNOFF PASS, plain run), whose figures `runs/signoff.csv` records (runs/release_1_1.rst) |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: both levels give SIGNOFF PASS with the release bars from the make flow at 5db2942, but flat timing misses hold at FF by 1.7 ps from tile 3 to tile 4 (runs/release_1_1.rst) |
 | Cells after routing, block | 393,141 | 375,667 |
 | Hold buffers, block | 30,343 | 13,494 |
 | Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
@@ -40,10 +40,12 @@ clock routes through its reroute and then mends setup and slew by swapping
 
 ### Release 1.1 targets
 
-The release 1.1 column gives the layouts that signed off level by level
-(Releases above); the release run at 23dd9c1 rebuilt the tile and the top up
-to its final stage byte for byte as those (runs/release_1_1.rst).
-Every target is met; the release waits for one unbroken run.
+The release 1.1 column gives the layouts that the make flow at 5db2942
+builds and signs off at both levels with the release bars; the top's
+layout is byte for byte the one whose figures `runs/signoff.csv` records
+(runs/release_1_1.rst).
+Every target of this table is met, and the figures are final only once
+the flat-timing miss below is mended and one unbroken run has passed.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
 | --- | --- | --- | --- |
@@ -106,38 +108,32 @@ RTL to GDS, ECOs included, and gave SIGNOFF PASS with the release bars
 The commits from baf0851 to eb9140a change only documents and comments.
 
 **Release 1.1** takes area and power back from the hold and repair buffers
-(runs/hold_causes.rst) and is not released yet.
-Its flow ran in full once as a trial at e473807, whose top failed sign-off
-after its ECO (runs/release_1_1.rst); the ECO now keeps the clock routes
-and mends what its reroute alone brings with SLVT twins, and the trial's
-top with those twins passed sign-off and gave the top's recorded figures.
-The release run, `make signoff` in a fresh clone of 23dd9c1 from an empty
-build folder, built and signed off the tile with the release bars (SIGNOFF
-PASS, 28 checks) and built the top to its final stage, every layout byte for
-byte the trial's, and then stopped in the top's ECO: run in the session of
-the detailed route, the twins' first swap stopped on `EST-0104` in the
-resizer.
-The ECO became two stages, repair and reroute (`7_eco_route`), then the
-twins in a session of their own (`7_eco`), as in the run that passed (commit
-5ea3ef3), and the clone was brought forward and `make signoff` run again in
-the same build folder.
-The tile passed again, and the top's sign-off with the release bars passed
-27 checks, `slack`, `electrical` and `record` among them, with the recorded
-figures (setup +5.3 ps, hold +4.8 ps, 209.74 mW), and failed `routing`,
-`drc` and `lvs`: the new route stage wrote its database after extraction,
-and from such a database the wires come out in DEF and GDS as vias without
-their segments.
-Commit cab9d19 writes it before extraction again, as every stage does, which
-is what the twins stage's trial read (its DEF and netlist were byte for byte
-those of the layout that signed off); no run of the make flow has been
-made since.
-What is left for the release: one unbroken `make signoff` (about 3 h 20
-min) from a clean clone of the commit that lands this README, then `make
-handoff top-image` and `.ci/run`.
+(runs/hold_causes.rst) and is not released.
+Its trial at e473807 and the runs after it brought the top's ECO to the
+form that signs off (runs/release_1_1.rst).
+The make flow at 5db2942 builds both levels as those runs did: a clean
+`make signoff` from an empty build folder gave SIGNOFF PASS rc_tile with
+the release bars, and the top's ECO stages, run by make at that commit on
+a copy of the resumed release run's build, wrote the top's layout byte for
+byte as the one that signed off before and gave SIGNOFF PASS boarfish_rc
+with the release bars (30 checks).
+The own checks then failed on flat timing: hold at FF is -1.7 ps in both
+modes, on ten paths from tile 3 into tile 4 of the two pipes, which
+sign-off reads at +19.5 ps from the tiles' Liberty models.
+The models carry no on-chip variation inside the tile, which makes those
+paths 21 ps kinder than flat timing, and the route stage put the east
+branch of the channel tree's root net on M4 and the west branch on M6, so
+tile 4 is clocked 74.5 ps after tile 3 at FF.
+The clean run was stopped in the top's detailed route once that was
+known; the fix belongs to the route stage and has not been made.
+Scan shift, four-state reset, cell total and clock insertion (582.7 ps at
+SS, limit 595) passed on that layout, and `make handoff` now reads its SDC
+back in OpenROAD (commit d73a63d), where it had stopped on a 2.9 ps
+difference that came from reading it in sta alone.
 The RTL is the one frozen at commit a21cf7e, and the testbenches and their
 cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3 and 2b81517 (12
-passed, 0 failed each); the commits after 2b81517 change only documents.
+passed, 0 failed each).
 
 ## What is signed off and what is open
 
@@ -166,10 +162,18 @@ Checked in CI and by make:
 
 Open for release 1.1:
 
+* Flat timing at FF: hold -1.7 ps from tile 3 into tile 4 of both pipes
+  (`make check-flat-timing`), a bar of release 1.0. The channel tree's
+  root net needs the same layer on both sides, and the tiles' models
+  leave out the variation inside the tile (runs/release_1_1.rst, Flat
+  timing at FF).
 * The release run: one unbroken `make signoff` from a clean clone and an
-  empty build folder at one commit, then `make handoff top-image` (Release
-  status above). The top's layout of release 1.1 is signed off only as
-  built by the trial and its twins, not yet by the make flow at this commit.
+  empty build folder at one commit, then `make handoff top-image`.
+* The stages repeat exactly at a fixed thread count only as far as the
+  runs compared so far show: one clean run's clock tree stage mirrored one
+  tile cell fewer than the others, and its tile ECO route then stopped on
+  `DRT-1231`; routing that net again left 97 markers. The tile's ECO needs
+  a fallback that routes the tile again from fresh global routes.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
