@@ -313,6 +313,17 @@ So the fix belongs to the route stage: the channel tree's root and branch
 nets kept to the same low-resistance layer on both sides, so that tile 4
 is not clocked later than the tree meant.
 It has not been made or tried in a full route.
+One global route of the top's clock tree stage with the clock nets held to
+M6 and M7 (``set_routing_layers -clock M6-M7``), beside one with the stock
+range, both in sessions of their own on the database of the runs above,
+routed with no overflow and put the root net's guides on M6 and M7 on both
+sides; on global-route estimates the hold of ``rs_in_tag[13]`` of tile 4
+at FF came out at +69.7 ps against +54.6 ps with the stock range, and the
+top's worst hold at FF at +2.1 ps against -10.9 ps, with setup at SS
+-95.4 ps against -83.1 ps before repair.
+Global-route estimates read the pair 35 ps kinder than the routed
+extraction with the stock range, so this points a direction and proves
+nothing.
 
 Hand-off SDC read-back
 ~~~~~~~~~~~~~~~~~~~~~~
