@@ -132,8 +132,9 @@ back in OpenROAD (commit d73a63d), where it had stopped on a 2.9 ps
 difference that came from reading it in sta alone.
 The RTL is the one frozen at commit a21cf7e, and the testbenches and their
 cases are those of the lock (`signoff lock` passes).
-`.ci/run` passed on clean clones at 44c803f, 5ea3ef3 and 2b81517 (12
-passed, 0 failed each).
+`.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
+(12 passed, 0 failed each); the commits after 0632779 change only
+documents.
 
 ## What is signed off and what is open
 
