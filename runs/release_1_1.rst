@@ -325,6 +325,47 @@ Global-route estimates read the pair 35 ps kinder than the routed
 extraction with the stock range, so this points a direction and proves
 nothing.
 
+The route stage was then run in full with that one line added to
+``flow/boarfish_rc/route.tcl`` (not committed), on a copy of the same
+build, and the final stage after it; both ran by make, and the detailed
+route ended with no marker.
+Timed on the final stage's extraction in a session of its own (tiles on
+their models, scan inputs' hold in shift as the ECO times them), against
+the same session on the committed flow's final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock clock layers
+     - Clock nets on M6 and M7
+   * - Clock pins of tile 3 and tile 4, FF
+     - 153.7 and 235.3 ps (81.6 apart)
+     - 154.7 and 175.1 ps (20.4 apart)
+   * - ``clk_channel_east`` stage, FF
+     - 98.4 ps
+     - 44.3 ps (``clk_channel_west`` 38.8 ps)
+   * - Hold at ``u_tile_p0_s4/rs_in_tag[13]``, FF, models
+     - +12.4 ps
+     - +73.9 ps
+   * - Setup at SS, before the ECO
+     - -23.9 ps
+     - -21.6 ps
+   * - Hold at FF, before the ECO
+     - -25.5 ps
+     - -69.7 ps, 10 endpoints under 0; the two worst are scan-input
+       paths (``scan_in[64]`` into ``u_cfg.u_req_sync.stage1``, and
+       ``access_rdata[25]_reg/SI``), the rest -7.8 ps and better
+   * - Slew and load violations, final stage's report
+     - 0
+     - 18
+
+The clock mean latency at SS fell from 529.6 to 479.4 ps, so the port
+references and the strips moved against the tiles, which is where the
+new hold misses lie; the ECO repairs hold at such endpoints, but that
+layout has not been taken through the ECO, sign-off or flat timing.
+
+
 Hand-off SDC read-back
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -424,3 +424,12 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - n/a
      - n/a
+   * - top_route_m67
+     - the top's route and final stages with ``set_routing_layers -clock M6-M7`` (not committed) on the build of top_make_5db2942: tile 3 and tile 4 clocked 20.4 ps apart at FF (81.6 before), hold into tile 4 +73.9 ps on the models; not taken through the ECO
+     - 6_final
+     - -21.6
+     - -432.0
+     - -69.7 (scan inputs)
+     - 0
+     - 0
+     - n/a

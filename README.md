@@ -167,7 +167,10 @@ Open for release 1.1:
   (`make check-flat-timing`), a bar of release 1.0. The channel tree's
   root net needs the same layer on both sides, and the tiles' models
   leave out the variation inside the tile (runs/release_1_1.rst, Flat
-  timing at FF).
+  timing at FF). A route stage with the clock nets held to M6 and M7
+  brought tile 3 and tile 4 to 20.4 ps apart at FF after the final stage
+  and routed clean; it has not been taken through the ECO and sign-off,
+  and is not in the flow.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
 * The stages repeat exactly at a fixed thread count only as far as the
