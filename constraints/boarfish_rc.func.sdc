@@ -57,9 +57,10 @@ set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Resets
-# rst_n and aresetn are asynchronous and reach only the first stages of their synchronizers.
-# One clk cycle bounds each, so that a reset edge is seen within the one edge of uncertainty
-# that the reset counts allow.
+# rst_n and aresetn are asynchronous. Each reaches the first stages of its synchronizers, whose
+# outputs reset the flops synchronously, and aresetn also the BVALID and RVALID gates. One clk
+# cycle bounds each path into a synchronizer, so that a reset edge is seen within the one edge
+# of uncertainty that the reset counts allow.
 # rst_n into the core and slave synchronizers, bounded at one clk cycle
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_rst.u_sync.stage1/D u_axi.u_rst_sync.stage1/D}]
@@ -69,6 +70,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports aresetn] -to [get_pins u_axi.u_aresetn_sync.stage1/D]
 # aresetn is asynchronous, so hold has no meaning for it
 set_false_path -hold -from [get_ports aresetn]
+# aresetn holds BVALID and RVALID low through one gate each, as an AXI slave must while its
+# reset is low. That path has no register, so it is bounded at one aclk cycle including the
+# output budget, which leaves it the time that a registered output gets.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # Configuration crossing
 # The slave raises access_req after loading access_addr, access_wdata and access_write, and

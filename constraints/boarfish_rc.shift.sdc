@@ -30,8 +30,9 @@ set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival aclk]
 
 # Ports
-# The tester drives and strobes every port 20% of the period (1000 ps) after the clock of its
-# domain. Chains 0 to 68 shift on clk and chain 69 on aclk.
+# The tester drives every input 1000 ps (20% of the period) after the rising edge of its
+# domain's clock and strobes every output 1000 ps before the next rising edge. Chains 0 to 68
+# shift on clk and chain 69 on aclk.
 set core_ports {in0_* in1_* out0_* out1_*}
 for {set chain 0} {$chain < 69} {incr chain} {
     lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -45,8 +46,9 @@ foreach {clock ports} [list $core_clock $core_ports $axi_clock $axi_ports] {
 }
 
 # Resets
-# rst_n and aresetn are asynchronous in shift too and reach only the first stages of their
-# synchronizers. They keep the functional bound of one clk cycle (943 ps).
+# rst_n and aresetn are asynchronous in shift too. Each reaches the first stages of its
+# synchronizers, and aresetn also the BVALID and RVALID gates. Every path keeps its functional
+# bound.
 # rst_n into the core and slave synchronizers
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_rst.u_sync.stage1/D u_axi.u_rst_sync.stage1/D}]
@@ -56,6 +58,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports aresetn] -to [get_pins u_axi.u_aresetn_sync.stage1/D]
 # aresetn is asynchronous, so hold has no meaning for it
 set_false_path -hold -from [get_ports aresetn]
+# aresetn holds BVALID and RVALID low through one gate each, as an AXI slave must while its
+# reset is low. That path has no register, so it is bounded at one aclk cycle including the
+# output budget, which leaves it the time that a registered output gets.
+set_max_delay 1886 -ignore_clock_latency -from [get_ports aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # Configuration crossing
 # No chain mixes clocks, so shift paths never cross between clk and aclk. The functional

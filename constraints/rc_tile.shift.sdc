@@ -28,7 +28,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ports
-# The tester drives and strobes every port 20% of the period (1000 ps) after the clock.
+# The tester drives every input 1000 ps (20% of the period) after the rising clock edge and
+# strobes every output 1000 ps before the next rising edge.
 set inputs [get_ports {rs_in_* cfg_sel cfg_write cfg_addr[*] cfg_wdata[*] rst_n scan_in[*]}]
 set outputs [get_ports {rs_out_* cfg_rdata[*] scan_out[*]}]
 set_input_delay {*}$outside -max 1000 $inputs

@@ -3,6 +3,9 @@
 // and acknowledge. We watch the core reset through our own synchronizer of rst_n:
 // readies are blocked from its second stage onward and return only after seven
 // stages, and an access still waiting for its acknowledge then ends with SLVERR.
+// The flops reset synchronously, two to three aclk edges after aresetn falls. Until then the
+// slave takes an access only at an edge where the master still drives its valids, which a
+// master drops in reset, and aresetn itself holds BVALID and RVALID low.
 module rc_axi_slave (
   input  wire        aclk,
   input  wire        aresetn,
@@ -14,13 +17,13 @@ module rc_axi_slave (
   input  wire        s_axi_wvalid,
   output reg         s_axi_wready,
   input  wire [31:0] s_axi_wdata,
-  output reg         s_axi_bvalid,
+  output wire        s_axi_bvalid,
   input  wire        s_axi_bready,
   output wire [1:0]  s_axi_bresp,
   input  wire        s_axi_arvalid,
   output reg         s_axi_arready,
   input  wire [9:0]  s_axi_araddr,
-  output reg         s_axi_rvalid,
+  output wire        s_axi_rvalid,
   input  wire        s_axi_rready,
   output reg  [31:0] s_axi_rdata,
   output wire [1:0]  s_axi_rresp,
@@ -73,6 +76,12 @@ module rc_axi_slave (
   // Access sequence
   reg [2:0] state;
   reg       slave_error;
+  reg       bvalid;
+  reg       rvalid;
+
+  // A handshake completes only while the master still drives its valids.
+  wire write_taken = (state == STATE_WRITE_ACCEPT) & s_axi_awvalid & s_axi_wvalid;
+  wire read_taken = (state == STATE_READ_ACCEPT) & s_axi_arvalid;
 
   always @(posedge aclk) begin
     if (!areset_seen_n) begin
@@ -80,8 +89,8 @@ module rc_axi_slave (
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       slave_error <= 1'b0;
       access_req <= 1'b0;
     end else begin
@@ -102,14 +111,17 @@ module rc_axi_slave (
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
           s_axi_arready <= 1'b0;
-          if (core_up) begin
+          if (~write_taken & ~read_taken) begin
+            // The master dropped its valids in reset: nothing was transferred.
+            state <= STATE_IDLE;
+          end else if (core_up) begin
             state <= STATE_REQUEST;
             access_req <= 1'b1;
           end else begin
             state <= STATE_RESPONSE;
             slave_error <= 1'b1;
-            s_axi_bvalid <= (state == STATE_WRITE_ACCEPT);
-            s_axi_rvalid <= (state == STATE_READ_ACCEPT);
+            bvalid <= write_taken;
+            rvalid <= read_taken;
           end
         end
         STATE_REQUEST: begin
@@ -117,15 +129,15 @@ module rc_axi_slave (
             state <= STATE_RESPONSE;
             access_req <= 1'b0;
             slave_error <= ~ack_seen;
-            s_axi_bvalid <= access_write;
-            s_axi_rvalid <= ~access_write;
+            bvalid <= access_write;
+            rvalid <= ~access_write;
           end
         end
         STATE_RESPONSE: begin
-          if ((s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready)) begin
+          if ((bvalid & s_axi_bready) | (rvalid & s_axi_rready)) begin
             state <= STATE_IDLE;
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            bvalid <= 1'b0;
+            rvalid <= 1'b0;
           end
         end
         default: begin
@@ -135,28 +147,31 @@ module rc_axi_slave (
     end
   end
 
-  // Access registers, loaded only when an access is accepted
-  wire write_accept = (state == STATE_WRITE_ACCEPT);
+  // Responses, low while aresetn is low
+  assign s_axi_bvalid = bvalid & aresetn;
+  assign s_axi_rvalid = rvalid & aresetn;
+
+  // Access registers, loaded only when an access is taken
   wire access_clk;
   wire wdata_clk;
 
   rc_clock_gate u_gate_access (
     .clk       (aclk),
-    .enable    (write_accept | (state == STATE_READ_ACCEPT)),
+    .enable    (write_taken | read_taken),
     .test_mode (test_mode),
     .gated_clk (access_clk)
   );
 
   rc_clock_gate u_gate_wdata (
     .clk       (aclk),
-    .enable    (write_accept),
+    .enable    (write_taken),
     .test_mode (test_mode),
     .gated_clk (wdata_clk)
   );
 
   always @(posedge access_clk) begin
-    access_addr <= write_accept ? s_axi_awaddr : s_axi_araddr;
-    access_write <= write_accept;
+    access_addr <= write_taken ? s_axi_awaddr : s_axi_araddr;
+    access_write <= write_taken;
   end
 
   always @(posedge wdata_clk) begin
@@ -165,7 +180,7 @@ module rc_axi_slave (
 
   // Read data, zero for an access cut off by a core reset
   wire read_finish = (state == STATE_REQUEST) & (ack_seen | ~core_up) & ~access_write;
-  wire read_abort = (state == STATE_READ_ACCEPT) & ~core_up;
+  wire read_abort = read_taken & ~core_up;
   wire rdata_clk;
 
   rc_clock_gate u_gate_rdata (

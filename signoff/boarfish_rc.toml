@@ -46,13 +46,13 @@ reason = "request and acknowledge of the four-phase configuration handshake, eac
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst.u_sync.stage1", "u_axi.u_rst_sync.stage1"]
-reason = "asserted asynchronously, released through the core and slave reset synchronizers"
+reason = "an input with no clock, sampled only by the core and slave reset synchronizers, whose outputs reset every flop synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
 to = ["u_axi.u_aresetn_sync.stage1"]
-reason = "asserted asynchronously, released through the slave's reset synchronizer"
+reason = "an input with no clock, sampled only by the slave's reset synchronizer, whose output resets the slave's flops synchronously; it also holds BVALID and RVALID low through one gate each, which reaches no register"
 
 [[crossing]]
 scheme = "qualified"
