@@ -18,7 +18,11 @@ foreach net [$block getNets] {
 }
 
 # Global route
-# Signals and clocks stay on M2 to M7. Over the tiles only M7 is free, between the M7 straps.
+# Signals stay on M2 to M7. Over the tiles only M7 is free, between the M7 straps.
+# Clocks go on M6 and M7 only, so that both branches of the channel tree's root net get the
+# same low-resistance layers: on M4 one branch had 2,748 ohm against 1,782 on M6, and tile 4's
+# clock came 74.5 ps after tile 3's at FF, which failed hold between them in flat timing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 pin_access
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
