@@ -119,13 +119,21 @@ Second review
        a half-changed word and write it to a wrong register.
      - serious
      - The slave's address, data and direction registers have no reset and
-       change only when a new access is accepted. The core drops an access
-       whose request falls before its acknowledge, and a write is issued in
-       the cycle in which it is acknowledged, so it takes effect whole or
-       not at all.
+       load only at an edge where the access's handshake completes, with the
+       master's valids still high, so an access cut off by the reset before
+       its handshake loads nothing and is never issued. The core drops an
+       access whose request falls before its acknowledge, and a write is
+       issued in the cycle in which it is acknowledged, so it takes effect
+       whole or not at all. ``aresetn`` holds ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` low while it is low.
      - ``boarfish_rc test=axi_reset``, which resets ``aclk`` in every cycle
-       of a write crossing and reads back the addressed word and its
-       neighbour
+       of a read and of a write crossing. Its master moves the address and
+       data lines to the neighbouring word and new data when it drops its
+       valids in reset. It reads back the addressed word and two
+       neighbours, checks that a write whose AW and W handshakes never
+       completed changed nothing, and checks ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` low at every ``aclk`` edge while ``aresetn`` is
+       low
    * - R3
      - Two results of one portion name the same register. Depending on the
        write-back logic the register gets AB, CD or their OR, and tests

@@ -182,6 +182,9 @@ The split of the insertion between the top's tree and the tiles is given in
 the specification, section Clocking.
 
 ``aclk`` needs no alignment with ``clk``.
+It may have any period from 1886 ps, at which the block is timed, to 2121 ps,
+the longest for which the reset rules of the specification (Core reset)
+hold.
 Every crossing between the two is synchronized inside the block and bounded
 by a maximum delay that ignores clock latency.
 
@@ -213,11 +216,15 @@ clock arrival at the block's registers.
    * - ``rst_n``, ``aresetn``
      - asynchronous
      - at most 943 ps from the pin to the first synchronizer stage
+   * - ``aresetn`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - asynchronous
+     - at most 946 ps from pin to pin
    * - ``scan_in``, ``scan_out``
      - held still in functional mode
      - at most 943 ps from the pin or to the pin
    * - every port, scan shift
-     - driven and strobed 1000 ps after the rising edge of its clock
+     - inputs driven 1000 ps after the rising edge of its clock, outputs
+       strobed 1000 ps before the next rising edge
      - the rest of the 5 ns cycle
 
 The block meets them with setup slack +7.4 ps at SS and hold slack +7.7 ps at
@@ -259,7 +266,7 @@ reset is low.
 Reset            Minimum low time                                 Resets
 ================ ================================================ ========================
 ``rst_n``        8 ``clk`` periods and 4 ``aclk`` periods         core, and the slave's
-                 (7544 ps)                                        view of the core
+                 (7544 ps at 1886 ps)                             view of the core
 ``aresetn``      4 ``aclk`` periods                               the slave
 ================ ================================================ ========================
 
@@ -276,6 +283,9 @@ The slave holds its ready signals low while the core is in reset, and an
 access that was cut off by the reset completes with SLVERR.
 An AXI reset alone drops every AXI handshake and leaves the pixel pipes and
 the configuration alone.
+While ``aresetn`` is low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low.
+An access whose handshake the reset cuts off, with the master's valids
+already low at the ready edge, is not taken.
 ``outN_tag`` and ``outN_rgba`` are unknown after a reset until the first
 pixel leaves, so the ROP must take them only with ``outN_valid``.
 
@@ -295,7 +305,8 @@ A driver configures the block in this order:
 #. Pause the pixel stream on both pipes.
 #. Write every tile and final combiner word that the shader needs.
    Each write waits inside the block until both pipes are empty, and its
-   response comes once it is applied.
+   response comes once the write is issued, before its 16-cycle overlap
+   window has passed, so the stream resumes only after step 4.
 #. Read STATUS, check that bit 0 (overlap) is clear, and write 1 to it to
    clear it otherwise.
 #. Resume the pixel stream.
@@ -306,6 +317,7 @@ Once it is issued at edge ``E``, a pixel sampled on either pipe at edges
 ``E + 1`` to ``E + 16`` sees a mix of the old and the new configuration and
 sets the sticky overlap bit in STATUS.
 Reads, and writes to STATUS, do not wait.
+A read or STATUS write presented after a held write waits for it.
 An access completes with OKAY, or with SLVERR when a core reset cut it off.
 
 
@@ -349,9 +361,9 @@ Chains           Clock        Flops                  Inverting
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 5 ns.
 ``test_mode`` holds every clock gate open, so every flop on a chain shifts.
-Drive each ``scan_in`` and strobe each ``scan_out`` 1000 ps after the rising
-edge of that chain's clock (chain 69 on ``aclk``, every other chain on
-``clk``).
+Drive each ``scan_in`` 1000 ps after the rising edge of that chain's clock
+and strobe each ``scan_out`` 1000 ps before the next rising edge (chain 69
+on ``aclk``, every other chain on ``clk``).
 One load takes 655 shift cycles, about 3.3 us.
 For a capture cycle ``scan_en`` goes low while ``test_mode`` stays high, and
 the capture paths are the functional ones, timed at 943 ps.

@@ -78,7 +78,7 @@ Port             Width Direction Meaning
 ================ ===== ========= ================================================
 ``clk``          1     in        core clock, 943 ps
 ``rst_n``        1     in        core reset, active low, asynchronous
-``aclk``         1     in        AXI4-Lite clock, 1886 ps, asynchronous to ``clk``
+``aclk``         1     in        AXI4-Lite clock, 1886 to 2121 ps, asynchronous to ``clk``
 ``aresetn``      1     in        AXI reset, active low, asynchronous
 ``scan_en``      1     in        scan shift enable
 ``test_mode``    1     in        holds every clock gate open

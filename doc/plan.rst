@@ -235,8 +235,6 @@ Tile configuration
 
 The tile holds nine 32-bit configuration words and reads back each one.
 All fields reset to zero, so a tile leaves reset disabled.
-Bits that are not listed read zero and ignore writes.
-Words 9 to 31 read zero and ignore writes.
 
 ==== ====== ============ ==================================================
 Word Offset Name         Fields
@@ -378,16 +376,19 @@ Address       Contents
 other         reads zero, writes are ignored, response OKAY
 ============= ==============================================================
 
+Bits and words that are not listed read zero and ignore writes, in every
+range and at a tile's own configuration port.
+
 ======= ====== ======= ===================================================
 Address Name   Bits    Meaning
 ======= ====== ======= ===================================================
 0xC00   STATUS [0]     overlap: a pixel entered while a write was being
                        applied; sticky, cleared by writing 1
 0xC00   STATUS [8]     idle: both pipes are empty (read only)
-0xC04   ID     [7:0]   ``SPARE_REGS``
-0xC04   ID     [15:8]  tile latency (4)
-0xC04   ID     [23:16] pipe latency (37)
-0xC04   ID     [31:24] 0x52
+0xC04   ID     [7:0]   ``SPARE_REGS`` (read only)
+0xC04   ID     [15:8]  tile latency (4) (read only)
+0xC04   ID     [23:16] pipe latency (37) (read only)
+0xC04   ID     [31:24] 0x52 (read only)
 ======= ====== ======= ===================================================
 
 Configuration writes and reads
@@ -398,8 +399,8 @@ When a write (address and data both valid) and a read are presented in the
 same cycle, the write goes first.
 Each access crosses to the core clock through a four-phase request and
 acknowledge handshake.
-The slave loads its address, data and direction registers when it accepts a
-new access and changes them at no other time.
+The slave loads its address, data and direction registers at the edge where
+a new access's handshake completes and changes them at no other time.
 They have no reset, so a reset of ``aclk`` alone cannot change them under a
 request that the core is sampling.
 
@@ -419,6 +420,7 @@ Under a continuous pixel stream a write waits until the stream pauses.
 Writes to STATUS are applied at once, without waiting for idle.
 A read is issued without waiting, returns its word over the read-data chain
 and is held in a register with no reset until the request falls.
+A read or STATUS write presented after a held write waits for it.
 Because the slave serializes accesses, a read that follows a write of the
 same address returns the new value.
 
@@ -448,6 +450,8 @@ Clock     Port         Functional                                   Scan shift
 ``aclk``  ``aclk``     1886 ps (530.2 MHz), asynchronous to ``clk``  5 ns
 ========= ============ ============================================ ===========
 
+``aclk`` may have any period from 1886 ps, at which the block is timed, to
+2121 ps, the longest for which the core reset rules below hold.
 Both clocks run during their resets.
 Every flop has a synchronous reset or none, because ASAP7 scan flops have no
 asynchronous reset.
@@ -486,9 +490,11 @@ which case it completes normally.
 The slave's view of ``rst_n`` rising passes seven ``aclk`` stages
 (6 x 1886 = 11316 ps at the earliest), later than the core leaves reset
 (10 x 943 = 9430 ps at the latest).
+Both orders hold for ``aclk`` periods from 1572 ps (6 periods after 9430 ps)
+to 2121 ps (4 periods within 8487 ps).
 
 ``rst_n`` must stay low for at least 8 ``clk`` periods and 4 ``aclk`` periods
-(7544 ps), so that both synchronizers sample it.
+(7544 ps at 1886 ps), so that both synchronizers sample it.
 
 A tile on its own takes ``rst_n`` as a synchronous input from the top's
 reset tree.
@@ -498,9 +504,19 @@ bits and configuration at the following edge.
 AXI reset
 ~~~~~~~~~
 
-``aresetn`` is active low, synchronized to ``aclk`` through two stages, and
-resets only the slave.
-It drops every AXI handshake and the request.
+``aresetn`` is active low, asynchronous to both clocks, and resets only the
+slave.
+It holds ``s_axi_bvalid`` and ``s_axi_rvalid`` low while it is low, through
+one gate each.
+It reaches the slave's flops through a two-stage ``aclk`` synchronizer, so
+they reset at the second or third ``aclk`` edge after it falls.
+Until then the slave takes an access only at an edge where the master still
+drives its valids with the readies (``s_axi_awvalid`` and ``s_axi_wvalid``
+for a write, ``s_axi_arvalid`` for a read).
+A master drives them low in reset, so a handshake that the reset cuts off
+transfers nothing: no access is issued and the address and data registers
+keep their values.
+The reset drops every AXI handshake and the request.
 The core sees the request fall: an access that it has not yet acknowledged is
 dropped, and one that it has acknowledged is complete, so the core only lowers
 its acknowledge.
@@ -895,6 +911,9 @@ Every minimum delay is 0.
      - maximum delay 943 ps to the first synchronizer stages, no hold
      - asynchronous, seen within the one edge of uncertainty that the reset
        counts allow
+   * - ``aresetn`` to ``s_axi_bvalid``, ``s_axi_rvalid``
+     - maximum delay 1886 ps with the 940 ps output budget, no hold
+     - one gate, given the 946 ps that a registered output gets
    * - ``clk`` and ``aclk`` crossings
      - maximum delay 943 ps, no hold
      - the payload settles before the request or acknowledge that
@@ -903,9 +922,10 @@ Every minimum delay is 0.
 The crossings are the request, the acknowledge, the access payload and the
 read data of the configuration handshake.
 Their bounds ignore clock latency, and unrelated clocks need no hold check.
-In ``shift`` mode every port is driven and strobed 1000 ps (20% of the 5 ns
-period) after the clock of its domain, and the resets and crossings keep
-their functional bounds.
+In ``shift`` mode every input is driven 1000 ps (20% of the 5 ns period)
+after the rising edge of its domain's clock and every output is strobed
+1000 ps before the next rising edge, and the resets and crossings keep their
+functional bounds.
 
 Where it stands
 ~~~~~~~~~~~~~~~
