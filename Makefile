@@ -132,3 +132,4 @@ clean-tile:
 -include flow/boarfish_rc.mk
 -include flow/ci.mk
 -include flow/checks.mk flow/handoff.mk flow/formal.mk
+-include flow/unit.mk

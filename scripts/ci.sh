@@ -44,6 +44,9 @@ signoff_step top_function signoff/boarfish_rc.toml --only lock,design,bench,cove
 # Proof that top mutant 10 changes no output in functional mode
 step mutant10_proof make prove-mutant10
 
+# AXI slave on its own
+step axi_slave make check-axi-slave
+
 # Tile flow through placement
 step tile_place make tile-place THREADS="$threads"
 step tile_checks make tile-checks THREADS="$threads"
