@@ -34,6 +34,11 @@ the top's design, so most of its mutants sit inside one of the sixteen tiles.
      - 29 of 30
      - 20 of 20
      - mutant 10, proved equivalent with ``test_mode`` low
+   * - ``boarfish_rc``, with the AXI slave's reset mend (commit ceb5bd6)
+     - 29 of 30
+     - 19 of 20
+     - mutant 11 of the new draw, which is mutant 10 below, and control
+       mutant 106, below
 
 The tile's survivor changed a low bit of the CD term added into the sum when
 the CD dot product or the mux picks another term.
@@ -74,6 +79,25 @@ Two mutants survived the stress rounds at the top.
   The specification leaves the configuration undefined after a test until
   both resets, so no bench run checks that case, and the mutant stays a
   survivor of the draw.
+
+The AXI slave's reset mend changed the RTL and so the draw.
+Control mutant 106 holds at 0 the accept states' test for valids that the
+master dropped (``rc_axi_slave.v``, ``~write_taken & ~read_taken``), so an
+access cut off by an AXI reset before its handshake sends the slave's
+previous access to the core again.
+In the top bench's AXI reset sweep that previous access is a read, or a
+write of the word's own value, so the repeat changes nothing that the bench
+sees, and the bench is the lock's.
+The slave's unit bench (``make check-axi-slave``, in CI) checks every
+request that reaches the core against the accesses that the master
+transferred, and fails on the mutant, built from a scratch copy::
+
+   AXI SLAVE FAIL access_req rose for a write of 5a3c001d to 01c that the master did not transfer at 728939 ps
+
+It fails on the slave before the mend too, on a read that the master had
+dropped (``access_req rose for a read of 3e1 that the master did not
+transfer``), and passes on the committed RTL.
+Mutant 106 stays a survivor of the top's draw.
 
 Which arithmetic mutants are caught at the top depends on the random rounds:
 while the generator was tuned, six mutants were each caught by some seeds
