@@ -58,18 +58,20 @@ TILE_CLOCK_REPORT ?= $(TILE)/reports/eco_summary.txt
 TILE_GDS ?= $(TILE)/7_eco.gds
 boarfish_rc_BACKEND := $(boarfish_rc_SETUP) flow/backend.tcl flow/boarfish_rc/backend.tcl $(boarfish_rc_SDC) \
     $(TILE_VIEWS)/rc_tile_SS.lib $(TILE_VIEWS)/rc_tile_FF.lib
+# The top's detailed routes run alone on the machine, so they take more threads than the tile's.
+TOP_THREADS_ROUTE ?= 14
 TOP_LEFS := $(addprefix $(PLATFORM)/lef/,$(LEFS)) $(abspath $(TILE_VIEWS)/rc_tile.lef)
 
 $(eval $(call openroad_stage,boarfish_rc,5_cts,5_cts.odb,flow/boarfish_rc/cts.tcl, \
     $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) flow/scan.tcl flow/scan_order.tcl $(TOP)/4_place.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
 $(eval $(call openroad_stage,boarfish_rc,6_route,6_route.odb,flow/boarfish_rc/route.tcl, \
-    $(boarfish_rc_BACKEND) $(TOP)/5_cts.odb,THREADS_ROUTE=$(THREADS_ROUTE)))
+    $(boarfish_rc_BACKEND) $(TOP)/5_cts.odb,THREADS_ROUTE=$(TOP_THREADS_ROUTE)))
 $(eval $(call openroad_stage,boarfish_rc,6_final,6_final.odb,flow/boarfish_rc/final.tcl, \
     $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) $(TOP)/6_route.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
 # The ECO in two sessions: repair and reroute, then SLVT twins on the rerouted top
 $(eval $(call openroad_stage,boarfish_rc,7_eco_route,7_eco_route.odb,flow/boarfish_rc/eco.tcl, \
     $(boarfish_rc_BACKEND) flow/boarfish_rc/eco_common.tcl $(TILE_CLOCK_REPORT) $(TOP)/6_final.odb, \
-    TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) THREADS_ROUTE=$(THREADS_ROUTE)))
+    TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) THREADS_ROUTE=$(TOP_THREADS_ROUTE)))
 $(eval $(call openroad_stage,boarfish_rc,7_eco,7_eco.odb,flow/boarfish_rc/eco_twins.tcl, \
     $(boarfish_rc_BACKEND) flow/boarfish_rc/eco_common.tcl $(TILE_CLOCK_REPORT) $(TOP)/7_eco_route.odb, \
     TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
