@@ -19,46 +19,31 @@ Both levels give SIGNOFF PASS with the release bars in that run.
 Release 1.1 against release 1.0
 -------------------------------
 
-Release 1.1 is not released: its make flow gives SIGNOFF PASS with the
-release bars at both levels, but flat timing misses hold at FF by 1.7 ps
-from tile 3 into tile 4 (runs, Release 1.1 runs); a chip should not take
-its views until it is released.
-It has the same RTL, ports, pins, outline, power straps,
-constraints, clocks and latency as release 1.0.
-Its layouts hold fewer hold and repair buffers: the tile's hold repair uses
-the kit's HB delay cells, the top's pixel input port buffers are HB4xp67,
-and each scan chain holds the same flops in the order of their clock
-arrival.
+Release 1.1 is not released, and a chip should not take its views until it
+is.
+It mends the AXI slave's handling of an AXI reset (section Resets): in
+release 1.0 an access that ``aresetn`` cut off before its handshake can
+still be applied, with the address and data that the master's lines carry
+after it dropped its valids, and ``s_axi_bvalid`` and ``s_axi_rvalid`` stay
+high for up to three ``aclk`` edges of ``aresetn``.
+Its layouts also hold fewer hold and repair buffers: the tile's hold repair
+uses the kit's HB delay cells, the top's pixel input port buffers are
+HB4xp67, and each scan chain holds the same flops in the order of their
+clock arrival.
+It keeps release 1.0's ports, pins, outline, power straps, clocks and
+latency.
+The top's constraints gain one bound, from ``aresetn`` to ``s_axi_bvalid``
+and ``s_axi_rvalid`` (Port timing).
+
 A chip that used release 1.0 takes again the GDS, netlists, SPEF, Liberty
-models, resolved SDC and scan chain descriptions of both levels; the LEF
-of both levels, written from the layouts of the make flow at 5db2942, is
-byte for byte release 1.0's, so the chip's floorplan does not change.
+models, resolved SDC and scan chain descriptions of both levels.
+The top's Liberty models gain the arcs from ``aresetn`` to the two response
+valids.
 Test patterns made on release 1.0's scan chain descriptions do not apply to
 release 1.1, since the flops of each chain shift in another order.
-The figures below are release 1.0's.
-Those of release 1.1 that an integrator budgets with, from the sign-off and
-the own checks of the make flow's layouts at 5db2942 (runs, Release 1.1
-runs):
-
-================================ ================== ==================
-Figure                           Release 1.0        Release 1.1
-================================ ================== ==================
-Setup slack at SS, block         +7.4 ps            +5.3 ps
-Hold slack at FF, block          +7.7 ps            +4.8 ps
-Power, block, TT, workload       216.0 mW           209.7 mW
-Power, one tile, TT, workload    13.05 mW           12.67 mW
-Static drop, block               0.74% (5.2 mV)     0.67% (4.7 mV)
-Clock latency, top flops, SS     521.7 ps           529.6 ps
-Cells after routing, block       393,141            375,667
-Clock insertion, ``clk``, SS     567.5 ps           582.7 ps (limit 595)
-Flat hold at FF, block           +7.5 ps            -1.7 ps (not met)
-================================ ================== ==================
-
-The flat-timing miss lies inside the block, between two tiles, and does
-not show at the block's pins: flat timing reads those paths 21 ps worse at
-FF than the tiles' Liberty models, which leave out the on-chip variation
-inside the tile.
-Scan shift through every chain and four-state reset pass on that layout.
+The LEF of both levels is to be compared with release 1.0's once release
+1.1 is laid out; the layouts that the flow built before the mend gave LEFs
+byte for byte release 1.0's.
 
 
 Views
@@ -397,3 +382,10 @@ Known limitations
   (specification, Main sizes and margins).
 * The register set is 353 bits wide at this setting, not the 393 bits of the
   planned ``SPARE_REGS`` = 2. The ID register reports the setting.
+* In release 1.0 an AXI reset that cuts off an access before its handshake
+  can still apply it, with whatever address and data the master's lines
+  carry after it dropped its valids, and ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` stay high for up to three ``aclk`` edges of ``aresetn``.
+  A driver of release 1.0 should reset the block only with no access
+  outstanding, or write the whole configuration again after an AXI reset.
+  Release 1.1 mends both.

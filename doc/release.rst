@@ -10,22 +10,20 @@ every own check passes (runs, Release run), and it stays buildable from
 there.
 The RTL is the one frozen at commit a21cf7e.
 
-Release 1.1, from the same RTL, takes back area and power from the hold and
-repair buffers of release 1.0 (runs, Hold and repair buffers by cause).
-It is not released.
-The make flow at commit 5db2942 builds both levels and gives SIGNOFF PASS
-with the release bars at both, but the project's flat timing, one of
-release 1.0's bars, misses hold at FF by 1.7 ps on paths from tile 3 into
-tile 4, which sign-off reads at +19.5 ps from the tiles' Liberty models
-(runs, Release 1.1 runs, Flat timing at FF).
-The release waits for that fix and for one unbroken ``make signoff`` from a
-clean checkout of one commit.
+Release 1.1 mends the AXI slave's handling of an AXI reset, which in
+release 1.0 can apply an access that the reset cut off before its handshake
+and keeps ``s_axi_bvalid`` and ``s_axi_rvalid`` high for up to three
+``aclk`` edges of ``aresetn`` (integration notes, Known limitations).
+It also takes back area and power from the hold and repair buffers of
+release 1.0 (runs, Hold and repair buffers by cause).
+It is not released: the top has not been laid out and signed off with the
+mended RTL (runs, AXI reset during a handshake).
 
 What an integrator takes again with release 1.1
 -----------------------------------------------
 
 Release 1.1 keeps release 1.0's ports, pin shapes and positions, outline,
-power straps, constraints, clocks, latency and function.
+power straps, clocks, latency and function outside the AXI reset.
 Its views are written by the same ``make handoff``.
 
 .. list-table::
@@ -35,30 +33,29 @@ Its views are written by the same ``make handoff``.
    * - View
      - Release 1.1 against release 1.0
    * - LEF, both levels
-     - unchanged: written by ``make handoff`` from the layouts of the make
-       flow at 5db2942 (and before that from the trial's), both LEFs are
-       byte for byte release 1.0's
-       (``scripts/compare_lef.py``: same outline, 791 and 1,016 pins with
-       the same shapes, the same obstructions)
+     - to be compared once release 1.1 is laid out; the layouts that the
+       flow built before the mend gave LEFs byte for byte release 1.0's
+       (``scripts/compare_lef.py``)
    * - GDS, both levels
-     - take again: other hold cells, other scan wiring
+     - take again: other hold cells, other scan wiring, the mended slave
    * - Netlists, both levels
-     - take again: the tile's hold cells are HB delay cells, the top's
-       pixel input port buffers are HB4xp67, 67 of the top's cells are
-       SLVT twins from its ECO, and every scan chain holds the same flops
-       in another order
+     - take again: the mended slave, the tile's hold cells are HB delay
+       cells, the top's pixel input port buffers are HB4xp67, and every
+       scan chain holds the same flops in another order
    * - SPEF, both levels
      - take again, from the new layouts
    * - Liberty at SS, TT and FF, both levels
-     - take again: the arcs of the new layouts (runs, Release 1.1 runs)
+     - take again: the arcs of the new layouts, and at the top the arcs
+       from ``aresetn`` to ``s_axi_bvalid`` and ``s_axi_rvalid``
    * - Scan chain descriptions
      - take again: the same chains, ports and lengths, with the flops in
        another order, so test patterns made for release 1.0 do not apply
    * - SDC, resolved, both modes
-     - take again: the same constraints, with the port delays resolved
-       against the new clock arrivals
-   * - RTL, model, testbench, source SDC
-     - unchanged
+     - take again: the top's bound from ``aresetn`` to the two response
+       valids, and the port delays resolved against the new clock arrivals
+   * - RTL, testbench, source SDC
+     - take again: ``rtl/rc_axi_slave.v``, the top testbench, and the
+       top's SDC of both modes; the model is unchanged
 
 Deliverables
 ------------
@@ -125,28 +122,32 @@ With the tools named in the README on the path, ``make signoff`` builds
 both levels from RTL to GDS, runs ``signoff`` with the release bars at each
 level and the own checks, and ``make handoff top-image`` then writes the views
 and the layout picture.
-From an empty build folder this took 3 h 17 min on this machine for release
-1.0, and the hand-off 5 min more (runs, Release run).
-Every stage is rebuilt when the content of one of its inputs changes, and
-the stages repeat exactly at a fixed thread count (``THREADS=4``,
-``THREADS_ROUTE=8``) in every run compared but one, whose tile clock tree
-stage mirrored one cell fewer (runs, Release 1.1 runs, The tile's ECO
-route).
+From an empty build folder this took 3 h 17 min for release 1.0 on the
+machine of that run, and the hand-off 5 min more (runs, Release run).
+Every stage is rebuilt when the content of one of its inputs changes.
+The thread counts are fixed: ``THREADS=4``, ``THREADS_ROUTE=8`` for the
+tile's detailed routes and ``TOP_THREADS_ROUTE=14`` for the top's.
+Every stage that ran more than once at the same counts repeated exactly,
+except the tile's clock tree stage (Open items); the top's routes have not
+yet run at 14 threads.
 
 Open items
 ----------
 
-Release 1.1 is held by flat timing at FF (hold -1.7 ps from tile 3 into
-tile 4 of both pipes): the route stage puts the two branches of the
-channel tree's root net on different layers, so tile 4 is clocked 74.5 ps
-after tile 3 at FF, and the tiles' Liberty models leave out the on-chip
-variation inside the tile, so sign-off and the top's repairs read those
-paths 21 ps kinder than flat timing (runs, Release 1.1 runs).
-Its release run, one unbroken ``make signoff`` from a clean checkout of one
-commit, has not been made.
+Release 1.1 waits for the top laid out with the mended RTL and signed off
+with the release bars, for flat timing at FF on that layout, and for its
+release run, one unbroken ``make signoff`` from a clean checkout of one
+commit.
+The tile's clock tree stage does not always write the same database from
+the same placement: of seven runs, three mirrored 4,290 cells in the
+detailed placement after the tree and four mirrored 4,289, and the
+incremental route of the tile's ECO stops on ``DRT-1231`` on the second
+kind (runs, Release 1.1 runs, The tile's ECO route).
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.
 On the verification side, top mutant 10 stays a survivor of the mutant draw,
 proved equivalent only with ``test_mode`` low (runs, Mutant 10 of the top),
-and the overlap window's edges are tested only for writes held by traffic.
+control mutant 106 survives the top bench and is caught by the slave's unit
+bench (runs, Mutants at both levels), and the overlap window's edges are
+tested only for writes held by traffic.

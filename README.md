@@ -20,7 +20,7 @@ their tests are in `doc/design_review.rst`.
 
 | | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: both levels give SIGNOFF PASS with the release bars from the make flow at 5db2942, but flat timing misses hold at FF by 1.7 ps from tile 3 to tile 4 (runs/release_1_1.rst) |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: the top is to be laid out again with the AXI slave's reset mend; the figures below are the make flow's at 5db2942, before the mend (runs/release_1_1.rst) |
 | Cells after routing, block | 393,141 | 375,667 |
 | Hold buffers, block | 30,343 | 13,494 |
 | Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
@@ -30,22 +30,27 @@ their tests are in `doc/design_review.rst`.
 
 Release 1.0 stays buildable: check out eb9140a (tag `release-1.0`) and run
 `make signoff`.
-Release 1.1 changes the flow at the clock tree stage, the top's placement
-and the top's ECO, not the RTL, the constraints, the outline or the pins:
+Release 1.1 mends the AXI slave's handling of an AXI reset (commit ceb5bd6,
+runs/axi_reset.rst): an access is taken only where its handshake completes,
+and `aresetn` holds `s_axi_bvalid` and `s_axi_rvalid` low.
+It also changes the flow at the clock tree stage, the top's placement, the
+top's route and the top's ECO, not the outline or the pins:
 hold repair with the kit's delay cells at both levels, scan chains ordered
 by clock arrival after the tree, delay cells as the port buffers of the
 top's pixel inputs (runs/hold_causes.rst), and a top ECO that keeps the
 clock routes through its reroute and then mends setup and slew by swapping
-67 cells for their SLVT twins, which keeps every wire (runs/release_1_1.rst).
+67 cells for their SLVT twins, which keeps every wire (runs/release_1_1.rst),
+and the top's clock nets routed on M6 and M7 only, so that tile 3 and
+tile 4 are clocked alike (flow/boarfish_rc/route.tcl).
 
 ### Release 1.1 targets
 
 The release 1.1 column gives the layouts that the make flow at 5db2942
-builds and signs off at both levels with the release bars; the top's
-layout is byte for byte the one whose figures `runs/signoff.csv` records
-(runs/release_1_1.rst).
-Every target of this table is met, and the figures are final only once
-the flat-timing miss below is mended and one unbroken run has passed.
+built and signed off at both levels with the release bars, before the AXI
+slave's mend and the top's clock layers (runs/release_1_1.rst).
+Every target of this table was met there, and the figures are final only
+once release 1.1 is laid out with the mend and one unbroken run has
+passed.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
 | --- | --- | --- | --- |
@@ -107,34 +112,32 @@ RTL to GDS, ECOs included, and gave SIGNOFF PASS with the release bars
 (runs/release_run.rst).
 The commits from baf0851 to eb9140a change only documents and comments.
 
-**Release 1.1** takes area and power back from the hold and repair buffers
-(runs/hold_causes.rst) and is not released.
-Its trial at e473807 and the runs after it brought the top's ECO to the
-form that signs off (runs/release_1_1.rst).
-The make flow at 5db2942 builds both levels as those runs did: a clean
-`make signoff` from an empty build folder gave SIGNOFF PASS rc_tile with
-the release bars, and the top's ECO stages, run by make at that commit on
-a copy of the resumed release run's build, wrote the top's layout byte for
-byte as the one that signed off before and gave SIGNOFF PASS boarfish_rc
-with the release bars (30 checks).
-The own checks then failed on flat timing: hold at FF is -1.7 ps in both
-modes, on ten paths from tile 3 into tile 4 of the two pipes, which
-sign-off reads at +19.5 ps from the tiles' Liberty models.
-The models carry no on-chip variation inside the tile, which makes those
-paths 21 ps kinder than flat timing, and the route stage put the east
-branch of the channel tree's root net on M4 and the west branch on M6, so
-tile 4 is clocked 74.5 ps after tile 3 at FF.
-The clean run was stopped in the top's detailed route once that was
-known; the fix belongs to the route stage and has not been made.
-Scan shift, four-state reset, cell total and clock insertion (582.7 ps at
-SS, limit 595) passed on that layout, and `make handoff` now reads its SDC
-back in OpenROAD (commit d73a63d), where it had stopped on a 2.9 ps
-difference that came from reading it in sta alone.
-The RTL is the one frozen at commit a21cf7e, and the testbenches and their
-cases are those of the lock (`signoff lock` passes).
+**Release 1.1** mends the AXI slave's handling of an AXI reset and takes
+area and power back from the hold and repair buffers (runs/hold_causes.rst).
+It is not released, and no layout of the mended RTL has been signed off.
+The mend is commit ceb5bd6: with it the locked top bench passes all 12
+runs, including the `axi_reset` run that fails on the RTL before it, and
+coverage and mutants pass (runs/axi_reset.rst); the slave's unit bench
+(`make check-axi-slave`) is in CI.
+The tile is unchanged by the mend.
+The top's route now holds its clock nets to M6 and M7, since the make
+flow at 5db2942, whose layouts gave SIGNOFF PASS with the release bars at
+both levels, failed flat timing at FF by 1.7 ps from tile 3 into tile 4
+with the channel tree's root net on M4 to the east and M6 to the west
+(runs/release_1_1.rst).
+Two builds with the mend were started on this machine, with the tile's
+inputs as at this commit.
+The first build's tile clock tree mirrored 4,289 cells, and its ECO route
+stopped on `DRT-1231`, as at 9463b69.
+The second, started as a clean `make signoff` at f058a55, was stopped in
+the tile's route and resumed at 4d9d6ec, so it is no release run; its
+tile clock tree mirrored 4,290 cells, as the tile that routed clean at
+5db2942, and its tile and top were still being built when this commit was
+made.
+The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
+testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
-(12 passed, 0 failed each); the commits after 0632779 change only
-documents.
+(12 passed, 0 failed each).
 
 ## What is signed off and what is open
 
@@ -163,21 +166,15 @@ Checked in CI and by make:
 
 Open for release 1.1:
 
-* Flat timing at FF: hold -1.7 ps from tile 3 into tile 4 of both pipes
-  (`make check-flat-timing`), a bar of release 1.0. The channel tree's
-  root net needs the same layer on both sides, and the tiles' models
-  leave out the variation inside the tile (runs/release_1_1.rst, Flat
-  timing at FF). A route stage with the clock nets held to M6 and M7
-  brought tile 3 and tile 4 to 20.4 ps apart at FF after the final stage
-  and routed clean; it has not been taken through the ECO and sign-off,
-  and is not in the flow.
+* The top laid out with the mended RTL and the clock nets on M6 and M7,
+  then SIGNOFF PASS with the release bars at both levels and every own
+  check, flat timing at FF above all, on that layout.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
-* The stages repeat exactly at a fixed thread count only as far as the
-  runs compared so far show: one clean run's clock tree stage mirrored one
-  tile cell fewer than the others, and its tile ECO route then stopped on
-  `DRT-1231`; routing that net again left 97 markers. The tile's ECO needs
-  a fallback that routes the tile again from fresh global routes.
+* The tile's clock tree stage does not always write the same database
+  from the same placement: of seven runs, three mirrored 4,290 cells after
+  the tree and four 4,289, and the tile's ECO route stops on `DRT-1231` on
+  the second kind.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
@@ -188,6 +185,10 @@ Open for both releases, none of them against sign-off:
 * Top mutant 10 stays a survivor of the mutant draw. It shows only after a
   `test_mode` pulse, which the specification follows with a reset, and no
   bench run checks that case.
+* Control mutant 106 of the top's draw after the AXI slave's mend
+  re-issues the previous access when a handshake is cut off; the top bench
+  cannot see it, and the slave's unit bench catches it
+  (runs/mutants.rst).
 * The overlap window's edges are tested only for writes held by traffic; a
   write issued to idle pipes lands at an edge the bench cannot see from the
   pins.
@@ -202,18 +203,22 @@ command), `yosys` with `read_slang`, `sby` with `yosys-abc`, `openroad`,
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 `build/` holds every generated file and may be a link to another disk.
 A stage is rebuilt when the content of one of its inputs changes, never for
-a file date, and the stages repeat exactly at a fixed thread count
-(`THREADS=4`, `THREADS_ROUTE=8` for detailed route).
+a file date.
+The thread counts are fixed (`THREADS=4`, `THREADS_ROUTE=8` for the tile's
+detailed routes, `TOP_THREADS_ROUTE=14` for the top's), and every stage
+that ran more than once at the same counts repeated exactly, except the
+tile's clock tree stage (Release status).
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the landing checks (`make ci`): model self-test, bench, coverage and mutants at both levels, the mutant 10 proof, the tile flow through placement, early sign-off of both levels, floorplan and scan targets |
+| `.ci/run` | the landing checks (`make ci`): model self-test, bench, coverage and mutants at both levels, the mutant 10 proof, the AXI slave's unit bench, the tile flow through placement, early sign-off of both levels, floorplan and scan targets |
 | `make tile-eco`, `make top-eco` | one level from RTL through routing and its ECO stage to GDS |
 | `make signoff` | every level from RTL to GDS, then `signoff --release` at each level and the project's own checks (`SIGNOFF_FLAGS=` for a plain run) |
 | `make own-checks` | scan shift, four-state reset, cell total, clock insertion, flat timing, SLVT share, register loads and the floorplan targets |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC per mode and scan chain description of both levels, with manifests, under `build/handoff/` |
 | `make scan-chains` | the scan chain descriptions of both final netlists, under `build/checks/scan_chains/` |
 | `make prove-mutant10` | the formal proof for top mutant 10 |
+| `make check-axi-slave` | the AXI slave's unit bench, with `AXI_SLAVE_RTL=` for another copy of the slave |
 | `make top-image` | the top's picture above, from its final GDS |
 
 To rebuild release 1.0, check out eb9140a (tag `release-1.0`) in a clean
