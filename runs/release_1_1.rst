@@ -212,7 +212,7 @@ rerouted top), and wrote a DEF and a netlist byte for byte those of the
 layout that passed sign-off; the make flow at cab9d19 has not been run.
 
 The make flow at 5db2942
------------------------
+------------------------
 
 ``make signoff`` in a fresh clone of commit 5db2942 (the flow of cab9d19),
 with ``build/`` linked to an empty folder, from 23:27.
@@ -412,6 +412,57 @@ unroutable as it is written; the ECO stage needs a fallback that routes
 the tile's signal nets again from fresh global routes, as the top's ECO
 does, and the clock tree stage's placement needs to repeat exactly. Neither
 has been made.
+
+Builds with the AXI slave's mend
+--------------------------------
+
+The mend of the AXI slave (runs, AXI reset during a handshake) changes the
+top only, so the tile's stages have the same inputs as at 5db2942.
+Two builds were started from an empty build folder on a new machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Build
+     - Course
+   * - first (tile at 98fb03b, top at 9ab3e41)
+     - the tile's clock tree mirrored 4,289 cells; tile route clean after
+       nine iterations, final stage setup +16.9 ps at SS and hold +5.1 ps
+       at FF; the ECO's incremental route stopped on ``DRT-1231``
+       (``line1_regs[131]_reg/SE``) in its second iteration, at 97
+       markers, as at 9463b69
+   * - second (``make signoff`` at f058a55)
+     - the tile's clock tree mirrored 4,290 cells; stopped in the tile's
+       route and resumed at 4d9d6ec, so it is no release run
+
+Clock tree stages from the same ``4_place.odb`` (identical in every build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mirrored cells
+     - ``5_cts.odb``
+   * - 5db2942 clean run, and the run resumed from its placement
+     - 4,290
+     - not kept
+   * - 9463b69 clean run
+     - 4,289
+     - not kept
+   * - first build
+     - 4,289
+     - md5 82d1fd80
+   * - second build
+     - 4,290
+     - md5 e57a1525
+   * - two more runs of the stage in build folders of their own
+     - 4,289 each
+     - md5 82d1fd80 each
+
+Nothing else in the stage's log differs, and the HPWL before the mirroring
+is the same in every run, so the step that differs is
+``optimize_mirroring`` after the last detailed placement.
 
 Comparison with release 1.0
 ---------------------------
