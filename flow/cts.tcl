@@ -40,8 +40,9 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 
 # Legalization
+# No optimize_mirroring: from one placement it mirrored 4,289 cells in some runs and 4,290 in
+# others, and the two tiles route differently.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -30,6 +30,16 @@ proc net_pins {block} {
     return $pins
 }
 
+proc drc_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 # Violations on extracted parasitics
 # The final stage's extraction is read, because extracting here would drop the router's patches
 # from the database that this stage writes.
@@ -84,17 +94,30 @@ if {$failing} {
     }
     global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
     set_thread_count $::env(THREADS_ROUTE)
-    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+    file delete -force $reports_dir/eco_drc.rpt
+    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
+    if {$failed || [drc_markers $reports_dir/eco_drc.rpt] > 0} {
+        # Full reroute on the same global routes
+        # The incremental route can stop on a pin without an access point (DRT-1231) on a net
+        # that the repair did not touch, or keep markers between rerouted clock nets and the
+        # rails. Every net is then routed again from its guide.
+        puts "eco: incremental detailed route [expr {$failed ? "stopped: $message" : "left markers"}]"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+        set rerouted [llength [$block getNets]]
+    }
     set_thread_count $::env(THREADS)
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 }
 set markers 0
-if {[file exists $reports_dir/eco_drc.rpt] && $failing} {
-    set channel [open $reports_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
+if {$failing} {
+    set markers [drc_markers $reports_dir/eco_drc.rpt]
 }
 
 # Views
