@@ -128,8 +128,8 @@ Every stage is rebuilt when the content of one of its inputs changes.
 The thread counts are fixed: ``THREADS=4``, ``THREADS_ROUTE=8`` for the
 tile's detailed routes and ``TOP_THREADS_ROUTE=14`` for the top's.
 Every stage that ran more than once at the same counts repeated exactly,
-except the tile's clock tree stage (Open items); the top's routes have not
-yet run at 14 threads.
+once the tile's clock tree stage left out ``optimize_mirroring`` (Open
+items); the top's routes have not yet run at 14 threads.
 
 Open items
 ----------
@@ -138,11 +138,14 @@ Release 1.1 waits for the top laid out with the mended RTL and signed off
 with the release bars, for flat timing at FF on that layout, and for its
 release run, one unbroken ``make signoff`` from a clean checkout of one
 commit.
-The tile's clock tree stage does not always write the same database from
-the same placement: of seven runs, three mirrored 4,290 cells in the
-detailed placement after the tree and four mirrored 4,289, and the
-incremental route of the tile's ECO stops on ``DRT-1231`` on the second
-kind (runs, Release 1.1 runs, The tile's ECO route).
+The tile's clock tree stage wrote one of two databases from the same
+placement while it ran ``optimize_mirroring``: of seven runs, three
+mirrored 4,290 cells and four 4,289, and the incremental route of the
+tile's ECO stopped on ``DRT-1231`` on the second kind (runs, Release 1.1
+runs, Builds with the AXI slave's mend).
+Without that step four runs wrote the same database, and the tile's ECO
+routes every net again on its global routes when its incremental route
+stops or leaves markers; the tile built so has not yet been signed off.
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.

@@ -119,25 +119,27 @@ The mend is commit ceb5bd6: with it the locked top bench passes all 12
 runs, including the `axi_reset` run that fails on the RTL before it, and
 coverage and mutants pass (runs/axi_reset.rst); the slave's unit bench
 (`make check-axi-slave`) is in CI.
-The tile is unchanged by the mend.
+The mend leaves the tile's RTL alone.
 The top's route now holds its clock nets to M6 and M7, since the make
 flow at 5db2942, whose layouts gave SIGNOFF PASS with the release bars at
 both levels, failed flat timing at FF by 1.7 ps from tile 3 into tile 4
 with the channel tree's root net on M4 to the east and M6 to the west
 (runs/release_1_1.rst).
-Two builds with the mend were started on this machine, with the tile's
-inputs as at this commit.
-The first build's tile clock tree mirrored 4,289 cells, and its ECO route
-stopped on `DRT-1231`, as at 9463b69.
-The second, started as a clean `make signoff` at f058a55, was stopped in
-the tile's route and resumed at 4d9d6ec, so it is no release run; its
-tile clock tree mirrored 4,290 cells, as the tile that routed clean at
-5db2942, and its tile and top were still being built when this commit was
-made.
+The first two builds with the mend on this machine showed that the tile's
+clock tree stage wrote one of two databases from the same placement: its
+`optimize_mirroring` mirrored 4,289 cells in four runs and 4,290 in three,
+and the ECO route of the 4,289 tile stopped on `DRT-1231`
+(runs/release_1_1.rst, Builds with the AXI slave's mend).
+From commit 2056b71 the stage leaves that step out, and four runs wrote
+the same database byte for byte; the tile's ECO also routes every net
+again on its global routes when its incremental route stops or leaves
+markers.
+The tile of 2056b71 and the top on it were still being built when this
+commit was made.
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
-(12 passed, 0 failed each).
+(12 passed, 0 failed each) and at a52199e (13 passed, 0 failed).
 
 ## What is signed off and what is open
 
@@ -171,10 +173,9 @@ Open for release 1.1:
   check, flat timing at FF above all, on that layout.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
-* The tile's clock tree stage does not always write the same database
-  from the same placement: of seven runs, three mirrored 4,290 cells after
-  the tree and four 4,289, and the tile's ECO route stops on `DRT-1231` on
-  the second kind.
+* The tile without `optimize_mirroring` through its route, ECO and
+  sign-off; the ECO's full-reroute fallback has been started once, on the
+  4,289 tile, and not yet seen to finish.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
@@ -206,8 +207,8 @@ A stage is rebuilt when the content of one of its inputs changes, never for
 a file date.
 The thread counts are fixed (`THREADS=4`, `THREADS_ROUTE=8` for the tile's
 detailed routes, `TOP_THREADS_ROUTE=14` for the top's), and every stage
-that ran more than once at the same counts repeated exactly, except the
-tile's clock tree stage (Release status).
+that ran more than once at the same counts repeated exactly, once the
+tile's clock tree stage left out `optimize_mirroring` (Release status).
 
 | Command | What it does |
 | --- | --- |
