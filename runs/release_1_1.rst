@@ -464,6 +464,17 @@ Nothing else in the stage's log differs, and the HPWL before the mirroring
 is the same in every run, so the step that differs is
 ``optimize_mirroring`` after the last detailed placement.
 
+Commit 2056b71 leaves ``optimize_mirroring`` out of the tile's clock tree
+stage.
+Four runs of the stage from the same placement then wrote the same
+``5_cts.odb`` (md5 8f9d7d41), two of them beside other runs.
+The same commit makes the tile's ECO catch a detailed route that stops or
+leaves markers, destroy every net's wire and route again on the guides of
+its incremental global route.
+On the first build's tile that fallback started after ``DRT-1231`` in the
+second iteration; every pin then had an access point (``#stdCellPinNoAp =
+0``).
+
 Comparison with release 1.0
 ---------------------------
 
