@@ -433,3 +433,21 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - 0
      - 0
      - n/a
+   * - tile_mend_98fb03b
+     - first build after the AXI slave's mend, tile stages as at 5db2942: clock tree mirrored 4,289 cells; route clean; the ECO's incremental route stopped on DRT-1231 (line1_regs[131]_reg/SE) at 97 markers
+     - 7_eco (stopped)
+     - +16.9
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (route)
+     - 2,910.3
+   * - release_clean_f058a55
+     - make signoff in a clean clone of f058a55: clock tree mirrored 4,290 cells; stopped in the tile's route, resumed at 4d9d6ec and stopped again once 2056b71 changed the stage
+     - 6_route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
