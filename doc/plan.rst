@@ -509,7 +509,8 @@ slave.
 It holds ``s_axi_bvalid`` and ``s_axi_rvalid`` low while it is low, through
 one gate each.
 It reaches the slave's flops through a two-stage ``aclk`` synchronizer, so
-they reset at the second or third ``aclk`` edge after it falls.
+they load their reset values at the third ``aclk`` edge that samples it
+low.
 Until then the slave takes an access only at an edge where the master still
 drives its valids with the readies (``s_axi_awvalid`` and ``s_axi_wvalid``
 for a write, ``s_axi_arvalid`` for a read).

@@ -3,9 +3,9 @@
 // and acknowledge. We watch the core reset through our own synchronizer of rst_n:
 // readies are blocked from its second stage onward and return only after seven
 // stages, and an access still waiting for its acknowledge then ends with SLVERR.
-// The flops reset synchronously, two to three aclk edges after aresetn falls. Until then the
-// slave takes an access only at an edge where the master still drives its valids, which a
-// master drops in reset, and aresetn itself holds BVALID and RVALID low.
+// The flops reset synchronously, at the third aclk edge that samples aresetn low. Until
+// then the slave takes an access only at an edge where the master still drives its valids,
+// which a master drops in reset, and aresetn itself holds BVALID and RVALID low.
 module rc_axi_slave (
   input  wire        aclk,
   input  wire        aresetn,
