@@ -472,8 +472,15 @@ The same commit makes the tile's ECO catch a detailed route that stops or
 leaves markers, destroy every net's wire and route again on the guides of
 its incremental global route.
 On the first build's tile that fallback started after ``DRT-1231`` in the
-second iteration; every pin then had an access point (``#stdCellPinNoAp =
-0``).
+second iteration, and every pin then had an access point
+(``#stdCellPinNoAp = 0``).
+It did not route that tile clean: from 7,996 markers after its first
+iteration it fell to 113 by the sixth and stood at 102 after the twelfth,
+about the 97 that the incremental route had kept, when it was stopped to
+free the machine.
+So the fallback gets past a pin without access but has not been seen to
+finish a tile; the tile without ``optimize_mirroring`` is the one that the
+flow now builds.
 
 Comparison with release 1.0
 ---------------------------

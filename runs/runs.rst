@@ -451,3 +451,12 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - n/a
      - n/a
+   * - tile_eco_fallback_4289
+     - tile ECO of tile_mend_98fb03b with the full-reroute fallback of 2056b71: past DRT-1231, then 7,996 markers falling to 102 after 12 iterations; stopped
+     - 7_eco (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 102
+     - n/a

@@ -174,8 +174,9 @@ Open for release 1.1:
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
 * The tile without `optimize_mirroring` through its route, ECO and
-  sign-off; the ECO's full-reroute fallback has been started once, on the
-  4,289 tile, and not yet seen to finish.
+  sign-off. The ECO's full-reroute fallback got past `DRT-1231` on the
+  4,289 tile but stood at 102 markers after 12 iterations when it was
+  stopped, so it has not been seen to finish a tile.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
