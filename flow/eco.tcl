@@ -65,6 +65,10 @@ set rerouted 0
 set index 0
 if {$failing} {
     set start [net_pins $block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -81,7 +85,24 @@ if {$failing} {
             incr index
         }
     }
+
+    # Legalization of new and resized cells only
+    # A flop that detailed placement shifts by a site has its clock and scan enable nets routed
+    # again whole, and in two tiles that route stopped on a scan enable pin without access
+    # (DRT-1231). Every other cell is locked.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set end [net_pins $block]
     dict for {name terms} $end {
         if {![dict exists $start $name] || [dict get $start $name] ne $terms} {
