@@ -87,9 +87,8 @@ if {$failing} {
     }
 
     # Legalization of new and resized cells only
-    # A flop that detailed placement shifts by a site has its clock and scan enable nets routed
-    # again whole, and in two tiles that route stopped on a scan enable pin without access
-    # (DRT-1231). Every other cell is locked.
+    # Every other cell is locked, so that no net of a cell that the repair left alone is
+    # routed again.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
