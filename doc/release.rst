@@ -143,8 +143,9 @@ placement while it ran ``optimize_mirroring``: of seven runs, three
 mirrored 4,290 cells and four 4,289, and the incremental route of the
 tile's ECO stopped on ``DRT-1231`` on the second kind (runs, Release 1.1
 runs, Builds with the AXI slave's mend).
-Without that step four runs wrote the same database; the tile built so
-has not yet been signed off.
+Without that step four runs wrote the same database, but that tile's ECO
+route stops on ``DRT-1231`` too, at ``line1_regs[226]_reg/SE``, so no tile
+of the present flow has been signed off.
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.

@@ -479,8 +479,26 @@ iteration it fell to 113 by the sixth and stood at 102 after the twelfth,
 about the 97 that the incremental route had kept, when it was stopped to
 free the machine.
 So the fallback gets past a pin without access but has not been seen to
-finish a tile; the tile without ``optimize_mirroring`` is the one that the
-flow now builds.
+finish a tile.
+
+The tile without ``optimize_mirroring`` routed clean in nine iterations
+with no global-route overflow, and its final stage read setup +18.3 ps at
+SS and hold +5.4 ps at FF (2,910.5 um2).
+Its ECO added 19 hold buffers, and the incremental route stopped in its
+second iteration, at 85 markers, on another flop of the same delay line::
+
+   [ERROR DRT-1231] Pin line1_regs\[226\]_reg/SE does not have access point
+
+Detailed placement had shifted cells by 13.0 um in all (0.6 um at most).
+With every cell that the repair left alone locked around the legalization
+(commit baad509), only the new cells moved (10.8 um in all, 1.6 um at
+most), and the route stopped on the same pin in the same iteration, at 83
+markers.
+So shifted flops are not the cause, and the tile of 5db2942 routed its
+ECO clean for some other reason that is not yet known.
+Both failures are on the scan enable pin of a ``line1_regs`` flop.
+The tile's ECO therefore still stops on this tile, and no tile of the
+present flow has been signed off.
 
 Comparison with release 1.0
 ---------------------------

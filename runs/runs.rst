@@ -460,3 +460,21 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 102
      - n/a
+   * - tile_nomirror_2056b71
+     - tile without optimize_mirroring after the clock tree: route clean after nine iterations; the ECO's incremental route (19 hold buffers) stopped on DRT-1231 (line1_regs[226]_reg/SE) at 85 markers, and its fallback was stopped
+     - 7_eco (stopped)
+     - +18.3
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (route)
+     - 2,910.5
+   * - tile_eco_locked_baad509
+     - the same tile's ECO with every unchanged cell locked around the legalization: the same DRT-1231 on the same pin in the same iteration, at 83 markers
+     - 7_eco (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 83
+     - n/a

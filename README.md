@@ -131,11 +131,14 @@ clock tree stage wrote one of two databases from the same placement: its
 and the ECO route of the 4,289 tile stopped on `DRT-1231`
 (runs/release_1_1.rst, Builds with the AXI slave's mend).
 From commit 2056b71 the stage leaves that step out, and four runs wrote
-the same database byte for byte; the tile's ECO also routes every net
-again on its global routes when its incremental route stops or leaves
-markers.
-The tile of 2056b71 and the top on it were still being built when this
-commit was made.
+the same database byte for byte.
+That tile routes clean (setup +18.3 ps at SS and hold +5.4 ps at FF after
+its final stage), but its ECO route stops on `DRT-1231` at
+`line1_regs[226]_reg/SE`, with or without the unchanged cells locked, and
+the ECO's full-reroute fallback has not finished a tile.
+So the tile of 5db2942 routed its ECO clean for a reason not yet known,
+and no tile of the present flow has been signed off; the top has not been
+laid out with the mend.
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
@@ -173,10 +176,16 @@ Open for release 1.1:
   check, flat timing at FF above all, on that layout.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
-* The tile without `optimize_mirroring` through its route, ECO and
-  sign-off. The ECO's full-reroute fallback got past `DRT-1231` on the
-  4,289 tile but stood at 102 markers after 12 iterations when it was
-  stopped, so it has not been seen to finish a tile.
+* The tile's ECO route: on both tiles built since the mend it stops on
+  `DRT-1231` at the scan enable pin of a `line1_regs` flop, and the
+  fallback that routes every net again on the ECO's global routes stood
+  at 102 markers after 12 iterations when it was stopped
+  (runs/release_1_1.rst, Builds with the AXI slave's mend).
+* The record of the top's sign-off: the new bound from `aresetn` adds two
+  exceptions (34, recorded 32) and changes `max_delays_ns` (2.829 in an
+  early run, recorded 0.943), so `runs/signoff.csv` must be recorded again
+  from the top's layout with the mend before a run with the release bars
+  can pass.
 * The input ports of both levels keep one delay cell for each endpoint
   (375 in the tile, about 680 at the top besides the 626 port delay cells),
   and the tile's delay line one for each of 320 endpoints: their clock
