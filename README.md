@@ -20,7 +20,7 @@ their tests are in `doc/design_review.rst`.
 
 | | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: the top is to be laid out again with the AXI slave's reset mend; the figures below are the make flow's at 5db2942, before the mend (runs/release_1_1.rst) |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: both levels are to be laid out again with the AXI slave's reset mend and the present flow; the figures below are the make flow's at 5db2942, before the mend (runs/release_1_1.rst) |
 | Cells after routing, block | 393,141 | 375,667 |
 | Hold buffers, block | 30,343 | 13,494 |
 | Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
@@ -41,7 +41,8 @@ top's pixel inputs (runs/hold_causes.rst), and a top ECO that keeps the
 clock routes through its reroute and then mends setup and slew by swapping
 67 cells for their SLVT twins, which keeps every wire (runs/release_1_1.rst),
 and the top's clock nets routed on M6 and M7 only, so that tile 3 and
-tile 4 are clocked alike (flow/boarfish_rc/route.tcl).
+tile 4 are clocked alike (flow/boarfish_rc/route.tcl); the tile's clock
+tree stage no longer runs `optimize_mirroring` (Release status).
 
 ### Release 1.1 targets
 
@@ -163,7 +164,11 @@ Checked in CI and by make:
 * Bit-exact model; testbenches at both levels pass every run (`design`,
   `bench`, `coverage`, `mutants`), with 100% line and branch coverage on the
   tile and 99% on the top; mutants tile 30 of 30 and 20 of 20, top 29 of 30
-  and 20 of 20.
+  and 19 of 20 (control mutant 106, below).
+* `make check-axi-slave`: the AXI slave's unit bench, which checks every
+  request that reaches the core against the accesses that the master
+  transferred, across AXI resets, and fails on the slave before the mend
+  and on control mutant 106 (runs/mutants.rst).
 * The overlap window's edges, each side of both edges on both pipes, and a
   run that catches top mutant 0 (runs/mutants.rst).
 * `make prove-mutant10`: top mutant 10 changes no output while `test_mode`
