@@ -143,7 +143,8 @@ laid out with the mend.
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
-(12 passed, 0 failed each) and at a52199e (13 passed, 0 failed).
+(12 passed, 0 failed each), and at a52199e, 646744a and 7f50a31 (13 passed,
+0 failed each); the commits after 7f50a31 change only the README.
 
 ## What is signed off and what is open
 
