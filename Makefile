@@ -21,6 +21,8 @@ COMMIT := git describe --always --dirty --abbrev=40 2>/dev/null || echo unknown
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 THREADS_ROUTE ?= 8
+# The tile's ECO route runs alone, ahead of the top, so it takes most of the cores
+TILE_ECO_THREADS_ROUTE ?= 14
 LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef
 GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -95,7 +97,7 @@ $(eval $(call openroad_stage,rc_tile,6_final,6_final.odb,flow/final.tcl, \
     $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/6_route.odb))
 $(eval $(call stream_stage,rc_tile,6_final))
 $(eval $(call openroad_stage,rc_tile,7_eco,7_eco.odb,flow/eco.tcl, \
-    $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/6_final.odb,THREADS_ROUTE=$(THREADS_ROUTE)))
+    $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/6_final.odb,THREADS_ROUTE=$(TILE_ECO_THREADS_ROUTE)))
 $(eval $(call stream_stage,rc_tile,7_eco))
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-eco \

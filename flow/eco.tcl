@@ -60,7 +60,8 @@ foreach line $before {
 
 # Repair and reroute
 # Fill comes out first so that repair has room. Wires are destroyed only on nets whose pins
-# changed or moved, and the router then joins them to the wiring that stayed.
+# changed or moved and on the nets of the cells beside a changed cell, and the router then
+# joins them to the wiring that stayed.
 set rerouted 0
 set index 0
 if {$failing} {
@@ -88,47 +89,120 @@ if {$failing} {
 
     # Legalization of new and resized cells only
     # Every other cell is locked, so that no net of a cell that the repair left alone is
-    # routed again.
+    # routed again. New and resized cells keep one site free on each side, so that their
+    # pins stand clear of the access vias of the cells beside them.
     set locked {}
+    set changed {}
+    set changed_names {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
                 && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
+            lappend changed $inst
+            dict set changed_names $name 1
         }
     }
+    set padded {}
+    foreach cell [get_cells *] {
+        if {[dict exists $changed_names [[sta::sta_to_db_inst $cell] getName]]} {
+            lappend padded $cell
+        }
+    }
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     set end [net_pins $block]
+    set dirty {}
     dict for {name terms} $end {
         if {![dict exists $start $name] || [dict get $start $name] ne $terms} {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr rerouted
+            dict set dirty $name 1
         }
     }
-    global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-    set_thread_count $::env(THREADS_ROUTE)
-    file delete -force $reports_dir/eco_drc.rpt
-    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
-    if {$failed || [drc_markers $reports_dir/eco_drc.rpt] > 0} {
-        # Full reroute on the same global routes
-        # The incremental route can stop on a pin without an access point (DRT-1231) on a net
-        # that the repair did not touch, or keep markers between rerouted clock nets and the
-        # rails. Every net is then routed again from its guide.
-        puts "eco: incremental detailed route [expr {$failed ? "stopped: $message" : "left markers"}]"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+    # Nets of the cells beside a new or resized cell
+    # A cell placed against an existing one can leave that cell's pins with no access point
+    # that is clear of the new pins, and the router then stops on a net that the repair did
+    # not touch (DRT-1231). Every net of a cell in the same row within half a micron of a
+    # changed cell is routed again.
+    set reach [expr {int(0.5 * [$block getDbUnitsPerMicron])}]
+    set rows {}
+    foreach inst [$block getInsts] {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    set neighbours 0
+    foreach inst $changed {
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} {
+            continue
+        }
+        foreach other [dict get $rows [$box yMin]] {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box xMax] < [$box xMin] - $reach
+                    || [$other_box xMin] > [$box xMax] + $reach} {
+                continue
+            }
+            incr neighbours
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set dirty [$net getName] 1
+                }
             }
         }
-        detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
-        set rerouted [llength [$block getNets]]
+    }
+    puts "eco: [llength $changed] changed cells, $neighbours cells beside them"
+    foreach name [dict keys $dirty] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set rerouted [dict size $dirty]
+    global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+    set_thread_count $::env(THREADS_ROUTE)
+
+    # Incremental detailed route
+    # Where the router still stops on a pin without an access point (DRT-1231), every net of
+    # that pin's cell loses its wires and the route starts again, up to four times.
+    set attempt 0
+    while 1 {
+        incr attempt
+        file delete -force $reports_dir/eco_drc.rpt
+        set log $reports_dir/eco_route_$attempt.log
+        set failed [catch {tee -file $log {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1}} message]
+        if {!$failed} {
+            break
+        }
+        set channel [open $log]
+        set found [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $channel] -> name]
+        close $channel
+        if {$attempt >= 4 || !$found} {
+            error "eco: detailed route stopped: $message"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped on a pin of $name, which is not a cell: $message"
+        }
+        puts "eco: detailed route attempt $attempt stopped at a pin of $name, whose nets are routed again"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set dirty [$net getName] 1
+            }
+        }
+        set rerouted [dict size $dirty]
     }
     set_thread_count $::env(THREADS)
     filler_placement $fill_cells
