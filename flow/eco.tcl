@@ -1,4 +1,5 @@
-# ECO stage: repair of the routed database on its extracted parasitics, with incremental routing
+# ECO stage: repair of the routed database on its extracted parasitics, by threshold voltage
+# swaps that keep every wire and, where they are not enough, by new cells and incremental routing
 source flow/common.tcl
 source flow/backend.tcl
 source $platform_dir/liberty_suppressions.tcl
@@ -30,6 +31,17 @@ proc net_pins {block} {
     return $pins
 }
 
+# Signal nets with wires
+proc routed_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc drc_markers {report} {
     if {![file exists $report]} {
         return 0
@@ -43,18 +55,112 @@ proc drc_markers {report} {
 # Violations on extracted parasitics
 # The final stage's extraction is read, because extracting here would drop the router's patches
 # from the database that this stage writes.
+# Hold counts as failing below the repair margin, since sign-off times each corner in a session
+# of its own and its port paths can read a few ps worse than this two-corner session.
+proc failing {lines} {
+    global hold_margin
+    set failing 0
+    foreach line $lines {
+        lassign $line name value
+        if {[string match setup_wns* $name] && $value < 0
+                || [string match hold_wns* $name] && $value < $hold_margin
+                || [string match *violations $name] && $value > 0} {
+            set failing 1
+        }
+    }
+    return $failing
+}
+
 read_parasitics $build_dir/6_final.spef
 set before [concat [corner_timing $analysis_corners] [list [electrical_count]]]
 write_summary $reports_dir/eco_before.txt $before
-# Hold counts as failing below the repair margin, since sign-off times each corner in a session
-# of its own and its port paths can read a few ps worse than this two-corner session.
-set failing 0
-foreach line $before {
-    lassign $line name value
-    if {[string match setup_wns* $name] && $value < 0
-            || [string match hold_wns* $name] && $value < $hold_margin
-            || [string match *violations $name] && $value > 0} {
-        set failing 1
+set repaired [failing $before]
+set failing $repaired
+
+# Hold repair by threshold voltage
+# An endpoint under the hold margin first gets the cell of its worst hold path nearest to it
+# swapped from LVT to its RVT twin, which is slower. A twin has the same outline and pin shapes,
+# so every wire stays and the final stage's extraction stays valid. A swap that leaves a setup
+# path through the cell under the floor is taken back, and the next cell up the path is tried
+# in the next round. The path's startpoint flop is the last cell tried.
+# The incremental detailed route that buffers need left 99 markers (M1 and M2 spacing) that did
+# not change over 60 iterations on the tile of 2056b71, so cells are added only where swaps
+# leave the tile failing.
+set vt_setup_floor 10
+proc vt_swap_hold {margin setup_floor rounds} {
+    set swapped {}
+    set tried {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set round_swaps {}
+        foreach end $ends {
+            # From the endpoint back to the startpoint
+            set pins [[$end path] pins]
+            if {[get_full_name [lindex $pins 0]] ne [get_full_name [[$end vertex] pin]]} {
+                set pins [lreverse $pins]
+            }
+            foreach pin $pins {
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set sequential [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
+                set name [get_full_name $cell]
+                set master [get_property $cell ref_name]
+                set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R]
+                if {$twin eq $master || [dict exists $tried $name]
+                        || [set lib_cell [lindex [get_lib_cells -quiet $twin] 0]] eq ""} {
+                    if {$sequential} {
+                        break
+                    }
+                    continue
+                }
+                dict set tried $name 1
+                replace_cell $cell $lib_cell
+                dict set round_swaps $name $master
+                break
+            }
+        }
+        if {[dict size $round_swaps] == 0} {
+            break
+        }
+        dict for {name master} $round_swaps {
+            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+            set short 0
+            foreach pin [get_pins -of_objects $cell] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $setup_floor} {
+                    set short 1
+                }
+            }
+            if {$short} {
+                replace_cell $cell [lindex [get_lib_cells $master] 0]
+            } else {
+                dict set swapped $name $master
+            }
+        }
+        # The worst slack that the timer keeps across replace_cell read -336 ps of setup where
+        # no path failed, so every delay is computed again.
+        sta::delays_invalid
+        puts "eco: round $round, [llength $ends] endpoints under $margin ps, [dict size $round_swaps] swaps, [dict size $swapped] kept"
+    }
+    return [dict size $swapped]
+}
+
+set vt_swaps 0
+if {$failing} {
+    set routed_before [routed_nets $block]
+    set vt_swaps [vt_swap_hold $hold_margin $vt_setup_floor 6]
+    set swapped [concat [corner_timing $analysis_corners] [list [electrical_count]]]
+    write_summary $reports_dir/eco_swapped.txt $swapped
+    set failing [failing $swapped]
+    set routed_after [routed_nets $block]
+    if {$routed_after != $routed_before} {
+        error "the threshold voltage swaps left [expr {$routed_before - $routed_after}] nets without wires"
     }
 }
 
@@ -178,7 +284,8 @@ if {$failing} {
         incr attempt
         file delete -force $reports_dir/eco_drc.rpt
         set log $reports_dir/eco_route_$attempt.log
-        set failed [catch {tee -file $log {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1}} message]
+        set failed [catch {tee -file $log [list detailed_route -output_drc $reports_dir/eco_drc.rpt \
+            -verbose 1]} message]
         if {!$failed} {
             break
         }
@@ -226,7 +333,8 @@ write_spef $build_dir/7_eco.spef
 read_parasitics $build_dir/7_eco.spef
 extracted_timing_reports eco
 set channel [open $reports_dir/eco_summary.txt a]
-puts $channel [format "%-22s %d" repaired $failing]
+puts $channel [format "%-22s %d" repaired $repaired]
+puts $channel [format "%-22s %d" rvt_swaps $vt_swaps]
 puts $channel [format "%-22s %d" hold_pin_buffers $index]
 puts $channel [format "%-22s %d" nets_rerouted $rerouted]
 puts $channel [format "%-22s %d" drc_markers $markers]
