@@ -497,8 +497,32 @@ markers.
 So shifted flops are not the cause, and the tile of 5db2942 routed its
 ECO clean for some other reason that is not yet known.
 Both failures are on the scan enable pin of a ``line1_regs`` flop.
-The tile's ECO therefore still stops on this tile, and no tile of the
-present flow has been signed off.
+
+Commit 0265998 reroutes, besides the nets whose pins changed, every net
+of the 44 cells in the same row within 0.5 um of a new cell, legalizes
+the new cells with a site free on each side, and restarts the route with
+the nets of the flop named by ``DRT-1231``.
+The route stopped on the same pin in the same iteration; the restart ran
+to the router's last iteration and kept 99 markers (26 M1 and 57 to 66
+M2 spacing, with a few shorts) from the 8th to the 60th iteration.
+The 26 M1 spacing markers stand in every incremental route of this tile
+from its first iteration, with or without the extra nets, so the
+incremental route on this database does not converge, whatever the
+cause.
+
+From commit 0610aab the ECO first repairs hold by threshold voltage:
+the cell of each short hold path nearest to its endpoint takes its RVT
+twin, which is slower and has the same outline and pin shapes, so no
+wire changes and the final stage's extraction stays valid.
+A swap that leaves a setup path through its cell under 10 ps is taken
+back.
+New cells and the incremental route run only where swaps leave the tile
+failing.
+On this tile 18 inverters between ``line2_regs`` and ``line3_regs`` and
+2 flops (``configuration.rgb_bias_reg``, ``line2_regs[1]_reg``, each the
+startpoint of a path with no gate between the flops) were swapped in two
+rounds: hold at FF +5.4 to +8.0 ps, setup at SS +18.3 ps as before, no
+net rerouted, 2,910.5 um2 (run tile_eco_rvt_0610aab).
 
 Comparison with release 1.0
 ---------------------------

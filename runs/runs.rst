@@ -478,3 +478,21 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - n/a
      - 83
      - n/a
+   * - tile_eco_neighbours_0265998
+     - the same tile's ECO with the nets of the 44 cells beside the 19 new hold buffers rerouted too, the new cells legalized with a site free on each side, and a restart on DRT-1231: stopped on the same pin in the same iteration; the restart with that flop's nets rerouted kept 99 markers (26 M1, the rest M2 spacing) unchanged from the 8th to the 60th iteration
+     - 7_eco (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99
+     - n/a
+   * - tile_eco_rvt_0610aab
+     - the same tile's ECO by threshold voltage: 18 inverters and 2 flops on the hold paths under 8 ps take their RVT twins (same outline and pins), so no wire changes and no route runs; setup unchanged
+     - 7_eco
+     - +18.3
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 2,910.5
