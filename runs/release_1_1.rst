@@ -653,3 +653,31 @@ routing, drc and lvs alone, with the same figures otherwise.
      - 233,448
      - 230,965 (-1.1%)
      - the stock deck's reference markers; ``drc_violations`` is 0
+
+Pins against release 1.0
+------------------------
+
+``scripts/pin_list.tcl`` lists a database's die area and every pin shape.
+Release 1.0's floorplan and power grid stages were run again from a clean
+clone of eb9140a, and their pin lists were compared with ``cmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 (eb9140a)
+     - Compared with
+     - Pin shapes
+     - Result
+   * - rc_tile
+     - ``3_pdn.odb``
+     - the tile's ``7_eco.odb`` of tile_eco_rvt_0610aab
+     - 815 (789 signal, 26 supply)
+     - identical
+   * - boarfish_rc
+     - ``2_floorplan.odb``, ``3_pdn.odb``
+     - the same stages at 0610aab
+     - 1,014 signal, 1,146 with supplies
+     - identical
+
+The die areas are equal too.
