@@ -115,7 +115,8 @@ The commits from baf0851 to eb9140a change only documents and comments.
 
 **Release 1.1** mends the AXI slave's handling of an AXI reset and takes
 area and power back from the hold and repair buffers (runs/hold_causes.rst).
-It is not released, and no layout of the mended RTL has been signed off.
+It is not released, and no top laid out with the mended RTL has been
+signed off yet.
 The mend is commit ceb5bd6: with it the locked top bench passes all 12
 runs, including the `axi_reset` run that fails on the RTL before it, and
 coverage and mutants pass (runs/axi_reset.rst); the slave's unit bench
@@ -128,18 +129,22 @@ with the channel tree's root net on M4 to the east and M6 to the west
 (runs/release_1_1.rst).
 The first two builds with the mend on this machine showed that the tile's
 clock tree stage wrote one of two databases from the same placement: its
-`optimize_mirroring` mirrored 4,289 cells in four runs and 4,290 in three,
-and the ECO route of the 4,289 tile stopped on `DRT-1231`
+`optimize_mirroring` mirrored 4,289 cells in four runs and 4,290 in three
 (runs/release_1_1.rst, Builds with the AXI slave's mend).
 From commit 2056b71 the stage leaves that step out, and four runs wrote
 the same database byte for byte.
-That tile routes clean (setup +18.3 ps at SS and hold +5.4 ps at FF after
-its final stage), but its ECO route stops on `DRT-1231` at
-`line1_regs[226]_reg/SE`, with or without the unchanged cells locked, and
-the ECO's full-reroute fallback has not finished a tile.
-So the tile of 5db2942 routed its ECO clean for a reason not yet known,
-and no tile of the present flow has been signed off; the top has not been
-laid out with the mend.
+On that tile the incremental detailed route of the tile's ECO stopped on
+`DRT-1231` and, restarted, kept 99 markers through 60 iterations; on the
+4,289 tile it stopped on `DRT-1231` too.
+From commit 0610aab the tile's ECO repairs hold by swapping cells for
+their RVT twins, which have the same outline and pins, so no wire changes
+and no route runs: 20 swaps took hold at FF from +5.4 to +8.0 ps with
+setup unchanged (+18.3 ps at SS).
+That tile gave SIGNOFF PASS rc_tile with the release bars (28 checks,
+record included): setup +29.9 ps and hold +2.1 ps at FF
+(`rs_in_tag[18]` into `line1_tag[18]_reg`).
+Its pins and die, and the top's floorplan pins, are release 1.0's
+(runs/release_1_1.rst, Pins against release 1.0).
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
@@ -182,11 +187,6 @@ Open for release 1.1:
   check, flat timing at FF above all, on that layout.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
-* The tile's ECO route: on both tiles built since the mend it stops on
-  `DRT-1231` at the scan enable pin of a `line1_regs` flop, and the
-  fallback that routes every net again on the ECO's global routes stood
-  at 102 markers after 12 iterations when it was stopped
-  (runs/release_1_1.rst, Builds with the AXI slave's mend).
 * The record of the top's sign-off: the new bound from `aresetn` adds two
   exceptions (34, recorded 32) and changes `max_delays_ns` (2.829 in an
   early run, recorded 0.943), so `runs/signoff.csv` must be recorded again
