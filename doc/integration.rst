@@ -41,9 +41,8 @@ The top's Liberty models gain the arcs from ``aresetn`` to the two response
 valids.
 Test patterns made on release 1.0's scan chain descriptions do not apply to
 release 1.1, since the flops of each chain shift in another order.
-The LEF of both levels is to be compared with release 1.0's once release
-1.1 is laid out; the layouts that the flow built before the mend gave LEFs
-byte for byte release 1.0's.
+The die and every pin shape of both levels are release 1.0's, so a
+floorplan that holds release 1.0's LEF holds release 1.1's.
 
 
 Views

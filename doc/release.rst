@@ -33,15 +33,18 @@ Its views are written by the same ``make handoff``.
    * - View
      - Release 1.1 against release 1.0
    * - LEF, both levels
-     - to be compared once release 1.1 is laid out; the layouts that the
-       flow built before the mend gave LEFs byte for byte release 1.0's
-       (``scripts/compare_lef.py``)
+     - the same die and pins: the tile after its ECO and the top's
+       floorplan and power grid list every pin shape as release 1.0's
+       databases do (``scripts/pin_list.tcl``, runs, Release 1.1 runs,
+       Pins against release 1.0); the obstructions follow the routed
+       layers and are not compared, since no release 1.0 LEF is kept
    * - GDS, both levels
      - take again: other hold cells, other scan wiring, the mended slave
    * - Netlists, both levels
      - take again: the mended slave, the tile's hold cells are HB delay
-       cells, the top's pixel input port buffers are HB4xp67, and every
-       scan chain holds the same flops in another order
+       cells and 20 of its cells are RVT twins from its ECO, the top's
+       pixel input port buffers are HB4xp67, and every scan chain holds
+       the same flops in another order
    * - SPEF, both levels
      - take again, from the new layouts
    * - Liberty at SS, TT and FF, both levels
