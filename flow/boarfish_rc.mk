@@ -68,12 +68,13 @@ $(eval $(call openroad_stage,boarfish_rc,6_route,6_route.odb,flow/boarfish_rc/ro
     $(boarfish_rc_BACKEND) $(TOP)/5_cts.odb,THREADS_ROUTE=$(TOP_THREADS_ROUTE)))
 $(eval $(call openroad_stage,boarfish_rc,6_final,6_final.odb,flow/boarfish_rc/final.tcl, \
     $(boarfish_rc_BACKEND) $(TILE_CLOCK_REPORT) $(TOP)/6_route.odb,TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
-# The ECO in two sessions: repair and reroute, then SLVT twins on the rerouted top
+# The ECO in two sessions: repair and reroute, then SLVT and RVT twins on the rerouted top
 $(eval $(call openroad_stage,boarfish_rc,7_eco_route,7_eco_route.odb,flow/boarfish_rc/eco.tcl, \
     $(boarfish_rc_BACKEND) flow/boarfish_rc/eco_common.tcl $(TILE_CLOCK_REPORT) $(TOP)/6_final.odb, \
     TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT) THREADS_ROUTE=$(TOP_THREADS_ROUTE)))
 $(eval $(call openroad_stage,boarfish_rc,7_eco,7_eco.odb,flow/boarfish_rc/eco_twins.tcl, \
-    $(boarfish_rc_BACKEND) flow/boarfish_rc/eco_common.tcl $(TILE_CLOCK_REPORT) $(TOP)/7_eco_route.odb, \
+    $(boarfish_rc_BACKEND) flow/boarfish_rc/eco_common.tcl flow/vt_hold.tcl $(TILE_CLOCK_REPORT) \
+    $(TOP)/7_eco_route.odb, \
     TILE_CLOCK_REPORT=$(TILE_CLOCK_REPORT)))
 
 # $(call top_stream,STAGE)

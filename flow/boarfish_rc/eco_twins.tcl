@@ -136,8 +136,29 @@ if {[routed_nets $block] != $routed_before} {
     error "the SLVT swaps left [expr {$routed_before - [routed_nets $block]}] nets without wires"
 }
 
+# Hold after the reroute
+# The first session repairs hold on the final stage's extraction, and the reroute that follows
+# moves it: in the first build with the clock nets on M6 and M7 it left hold at FF at -7.9 ps,
+# from u_fc0.u_config.wdata_q[13]_reg into east final-combiner flops. Cells on hold paths under
+# the margin take their RVT twins (flow/vt_hold.tcl), which keep every wire; a twin that leaves
+# a setup path through its cell under the SLVT stage's margin is taken back.
+source flow/vt_hold.tcl
+set eco_twins_hold_margin 8
+set rvt_swapped [vt_swap_hold $eco_twins_hold_margin $eco_route_setup_margin 6]
+read_parasitics $build_dir/7_eco_route.spef
+if {[routed_nets $block] != $routed_before} {
+    error "the RVT swaps left [expr {$routed_before - [routed_nets $block]}] nets without wires"
+}
+
+set rvt_swaps 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$master eq [dict get $masters [$inst getName]]} {
+        continue
+    }
+    if {[string match *_ASAP7_75t_R $master]} {
+        incr rvt_swaps
+    } else {
         incr vt_swaps
     }
 }
@@ -158,5 +179,6 @@ set channel [open $reports_dir/eco_summary.txt a]
 puts -nonewline $channel $route_lines
 puts $channel [format "%-22s %d" slvt_swaps $vt_swaps]
 puts $channel [format "%-22s %d" slvt_taken_back $vt_taken_back]
+puts $channel [format "%-22s %d" rvt_swaps $rvt_swaps]
 puts $channel [format "%-22s %d" slvt_slew_drivers $slew_swaps]
 close $channel
