@@ -676,8 +676,9 @@ clone of eb9140a, and their pin lists were compared with ``cmp``:
      - identical
    * - boarfish_rc
      - ``2_floorplan.odb``, ``3_pdn.odb``
-     - the same stages at 0610aab
-     - 1,014 signal, 1,146 with supplies
+     - the same stages at 0610aab, and the top's ``7_eco.odb`` of
+       top_make_fdcc4a1
+     - 1,146 (1,014 signal, 132 supply)
      - identical
 
 The die areas are equal too.

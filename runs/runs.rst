@@ -496,3 +496,30 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - 0
      - 0
      - 2,910.5
+   * - top_route_0610aab
+     - the top's route and final stages on the views of tile_eco_rvt_0610aab, with the clock nets on M6 and M7 (9ab3e41) and 14 threads in detailed route: global route without overflow (setup -114.6 ps at SS after repair on its estimates), detailed route clean in 64 minutes from the clock tree stage's end
+     - 6_final
+     - -19.9
+     - -628.8
+     - -6.6
+     - 0
+     - 0
+     - 4,709.7
+   * - top_eco_0610aab
+     - the top's ECO at 0610aab: repair on the final stage's extraction (293 cells to other Vt, 158 hold buffers), every non-clock net routed again (clean), 2 SLVT twins; hold at FF -7.9 ps from ``u_fc0.u_config.wdata_q[13]_reg`` into east final-combiner flops after the reroute
+     - 7_eco
+     - +7.0
+     - 0.0
+     - -7.9
+     - 0
+     - 0
+     - 4,726.0
+   * - top_make_fdcc4a1
+     - the twins session again at fdcc4a1 on the same reroute, with RVT twins on hold paths under 8 ps: 14 cells in two rounds, no wire changed
+     - 7_eco
+     - +7.0
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 4,726.0
