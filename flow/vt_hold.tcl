@@ -5,16 +5,19 @@
 # under the floor is taken back, and the next cell up the path is tried in the next round. The
 # walk stops at the path's startpoint flop, which is the last cell tried, and at a hardened
 # block or a clock net, whose cells are never swapped.
+# A path that starts in a hardened block and ends outside it is held to block_margin, which
+# allows for the block's Liberty model reading its clock to output later than flat timing does.
 # Returns the swapped cells' names with their masters before the swaps.
-proc vt_swap_hold {margin setup_floor rounds} {
+proc vt_swap_hold {margin setup_floor rounds {block_margin {}}} {
+    if {$block_margin eq ""} {
+        set block_margin $margin
+    }
     set swapped {}
     set tried {}
     for {set round 0} {$round < $rounds} {incr round} {
         set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $margin]
-        if {[llength $ends] == 0} {
-            break
-        }
+            -slack_max [expr {max($margin, $block_margin)}]]
+        set short_ends 0
         set round_swaps {}
         foreach end $ends {
             # From the endpoint back to the startpoint
@@ -22,6 +25,20 @@ proc vt_swap_hold {margin setup_floor rounds} {
             if {[get_full_name [lindex $pins 0]] ne [get_full_name [[$end vertex] pin]]} {
                 set pins [lreverse $pins]
             }
+            set limit $margin
+            set end_cell [get_cells -quiet -of_objects [lindex $pins 0]]
+            if {$end_cell eq "" || ![[[sta::sta_to_db_inst $end_cell] getMaster] isBlock]} {
+                foreach pin [lrange $pins 1 end] {
+                    set cell [get_cells -quiet -of_objects $pin]
+                    if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                        set limit $block_margin
+                    }
+                }
+            }
+            if {[get_property $end slack] >= $limit} {
+                continue
+            }
+            incr short_ends
             foreach pin $pins {
                 if {[get_property $pin direction] ne "output"} {
                     continue
@@ -52,7 +69,7 @@ proc vt_swap_hold {margin setup_floor rounds} {
                 break
             }
         }
-        if {[dict size $round_swaps] == 0} {
+        if {$short_ends == 0 || [dict size $round_swaps] == 0} {
             break
         }
         dict for {name master} $round_swaps {
@@ -73,7 +90,7 @@ proc vt_swap_hold {margin setup_floor rounds} {
         # The worst slack that the timer keeps across replace_cell read -336 ps of setup on the
         # tile where no path failed, so every delay is computed again.
         sta::delays_invalid
-        puts "vt_swap_hold: round $round, [llength $ends] endpoints under $margin ps,\
+        puts "vt_swap_hold: round $round, $short_ends endpoints under the margin,\
             [dict size $round_swaps] swaps, [dict size $swapped] kept"
     }
     return $swapped

@@ -142,9 +142,14 @@ if {[routed_nets $block] != $routed_before} {
 # from u_fc0.u_config.wdata_q[13]_reg into east final-combiner flops. Cells on hold paths under
 # the margin take their RVT twins (flow/vt_hold.tcl), which keep every wire; a twin that leaves
 # a setup path through its cell under the SLVT stage's margin is taken back.
+# A path from a tile is held to 20 ps: in that build flat timing read tile 7's tag outputs into
+# the final combiners up to 9.6 ps worse at FF than the tile's model, and missed hold there by
+# 1.5 ps where the model gave +8.1 ps.
 source flow/vt_hold.tcl
 set eco_twins_hold_margin 8
-set rvt_swapped [vt_swap_hold $eco_twins_hold_margin $eco_route_setup_margin 6]
+set eco_twins_tile_hold_margin 20
+set rvt_swapped [vt_swap_hold $eco_twins_hold_margin $eco_route_setup_margin 6 \
+    $eco_twins_tile_hold_margin]
 read_parasitics $build_dir/7_eco_route.spef
 if {[routed_nets $block] != $routed_before} {
     error "the RVT swaps left [expr {$routed_before - [routed_nets $block]}] nets without wires"
