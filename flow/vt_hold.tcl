@@ -8,6 +8,14 @@
 # A path that starts in a hardened block and ends outside it is held to block_margin, which
 # allows for the block's Liberty model reading its clock to output later than flat timing does.
 # Returns the swapped cells' names with their masters before the swaps.
+# The database instance of a pin's cell, or NULL for a port of the design
+proc pin_db_inst {pin} {
+    if {[$pin is_top_level_port]} {
+        return NULL
+    }
+    return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
 proc vt_swap_hold {margin setup_floor rounds {block_margin {}}} {
     if {$block_margin eq ""} {
         set block_margin $margin
@@ -26,11 +34,11 @@ proc vt_swap_hold {margin setup_floor rounds {block_margin {}}} {
                 set pins [lreverse $pins]
             }
             set limit $margin
-            set end_cell [get_cells -quiet -of_objects [lindex $pins 0]]
-            if {$end_cell eq "" || ![[[sta::sta_to_db_inst $end_cell] getMaster] isBlock]} {
+            set end_inst [pin_db_inst [lindex $pins 0]]
+            if {$end_inst eq "NULL" || ![[$end_inst getMaster] isBlock]} {
                 foreach pin [lrange $pins 1 end] {
-                    set cell [get_cells -quiet -of_objects $pin]
-                    if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                    set inst [pin_db_inst $pin]
+                    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
                         set limit $block_margin
                     }
                 }
@@ -43,11 +51,11 @@ proc vt_swap_hold {margin setup_floor rounds {block_margin {}}} {
                 if {[get_property $pin direction] ne "output"} {
                     continue
                 }
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq ""} {
-                    break
+                set inst [pin_db_inst $pin]
+                if {$inst eq "NULL"} {
+                    continue
                 }
-                set inst [sta::sta_to_db_inst $cell]
+                set cell [get_cells -of_objects $pin]
                 set net [[sta::sta_to_db_pin $pin] getNet]
                 if {[[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
                     break
