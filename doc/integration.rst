@@ -20,7 +20,8 @@ Release 1.1 against release 1.0
 -------------------------------
 
 Release 1.1 is not released, and a chip should not take its views until it
-is.
+is: its layouts give SIGNOFF PASS at both levels with the release bars, and
+its release run is still to be made.
 It mends the AXI slave's handling of an AXI reset (section Resets): in
 release 1.0 an access that ``aresetn`` cut off before its handshake can
 still be applied, with the address and data that the master's lines carry

@@ -944,16 +944,21 @@ The first routed top missed setup, input hold, the port register skew limit
 and the slew limit; the causes and the stages that now remove them are in
 runs, Top level ECO.
 In release 1.1 the top's ECO keeps the clock routes through its reroute,
-and then, in a session of its own, swaps cells for their SLVT twins, which
-keep every wire, where the reroute alone left setup under 5 ps at SS or a
-pin over the slew limit (runs, Release 1.1 runs).
-Release 1.1's make flow at 5db2942 gives SIGNOFF PASS at both levels, but
-flat timing misses hold at FF by 1.7 ps from tile 3 into tile 4: the route
-stage puts the east branch of the channel tree's root net on M4 and the
-west branch on M6, so tile 4 is clocked 74.5 ps after tile 3 at FF, and
-the tiles' Liberty models, which
-leave out the on-chip variation inside the tile, read those paths 21 ps
-kinder than flat timing (runs, Release 1.1 runs, Flat timing at FF).
+and then, in a session of its own, swaps cells for their SLVT twins where
+the reroute alone left setup under 5 ps at SS or a pin over the slew limit,
+and for their RVT twins where it left hold under 8 ps, or under 20 ps on a
+path from a tile, whose Liberty model reads its clock to output up to
+9.6 ps later at FF than flat timing does; twins keep every wire.
+The tile's ECO repairs hold by RVT twins in the same way.
+The top's clock nets are routed on M6 and M7 only, since with the channel
+tree's root net on M4 to the east and M6 to the west tile 4 was clocked
+74.5 ps after tile 3 at FF and flat timing missed hold between them by
+1.7 ps (runs, Release 1.1 runs, Flat timing at FF).
+Release 1.1's layouts with the AXI slave's mend give SIGNOFF PASS at both
+levels with the release bars: the tile setup +29.9 ps and hold +2.1 ps at
+FF, the top setup +7.0 ps at SS and hold +9.6 ps at FF, and
+flat timing passes in both modes at SS and FF, with +1.4 ps of hold at FF
+(runs, Release 1.1 runs, Builds with the AXI slave's mend).
 The output registers are moved next to their pins after global placement,
 and the occupancy counters take a copy of the output valid carried west in
 two registers, which removed misses of 55 ps and 99 ps on those paths.

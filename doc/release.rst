@@ -16,8 +16,10 @@ and keeps ``s_axi_bvalid`` and ``s_axi_rvalid`` high for up to three
 ``aclk`` edges of ``aresetn`` (integration notes, Known limitations).
 It also takes back area and power from the hold and repair buffers of
 release 1.0 (runs, Hold and repair buffers by cause).
-It is not released: the top has not been laid out and signed off with the
-mended RTL (runs, AXI reset during a handshake).
+It is not released: both levels are laid out with the mended RTL and give
+SIGNOFF PASS with the release bars, and every own check passes, but no
+release run, one unbroken ``make signoff`` from a clean checkout, has been
+made (runs, Release 1.1 runs, Builds with the AXI slave's mend).
 
 What an integrator takes again with release 1.1
 -----------------------------------------------
@@ -129,26 +131,27 @@ From an empty build folder this took 3 h 17 min for release 1.0 on the
 machine of that run, and the hand-off 5 min more (runs, Release run).
 Every stage is rebuilt when the content of one of its inputs changes.
 The thread counts are fixed: ``THREADS=4``, ``THREADS_ROUTE=8`` for the
-tile's detailed routes and ``TOP_THREADS_ROUTE=14`` for the top's.
+tile's detailed route, ``TILE_ECO_THREADS_ROUTE=14`` for the tile's ECO
+route where it runs, and ``TOP_THREADS_ROUTE=14`` for the top's.
 Every stage that ran more than once at the same counts repeated exactly,
 once the tile's clock tree stage left out ``optimize_mirroring`` (Open
-items); the top's routes have not yet run at 14 threads.
+items).
 
 Open items
 ----------
 
-Release 1.1 waits for the top laid out with the mended RTL and signed off
-with the release bars, for flat timing at FF on that layout, and for its
-release run, one unbroken ``make signoff`` from a clean checkout of one
-commit.
-The tile's clock tree stage wrote one of two databases from the same
-placement while it ran ``optimize_mirroring``: of seven runs, three
-mirrored 4,290 cells and four 4,289, and the incremental route of the
-tile's ECO stopped on ``DRT-1231`` on the second kind (runs, Release 1.1
-runs, Builds with the AXI slave's mend).
-Without that step four runs wrote the same database, but that tile's ECO
-route stops on ``DRT-1231`` too, at ``line1_regs[226]_reg/SE``, so no tile
-of the present flow has been signed off.
+Release 1.1 waits for its release run, one unbroken ``make signoff`` from
+a clean checkout of one commit.
+Its layouts were built by make in one build folder while the flow changed
+(runs, Release 1.1 runs, Builds with the AXI slave's mend): the tile's
+clock tree stage no longer runs ``optimize_mirroring``, which wrote one of
+two databases from the same placement; the tile's ECO repairs hold by RVT
+twins, since its incremental detailed route stopped on ``DRT-1231`` or kept
+99 markers; and the top's ECO gives RVT twins to hold paths under 8 ps, and
+under 20 ps from a tile, since flat timing read tile 7's tag outputs 9.6 ps
+worse at FF than the tile's model.
+Flat timing at FF passes with +1.4 ps of hold, and the tile's sign-off hold
+at FF is +2.1 ps.
 Nothing stands in ``signoff/pending``.
 The limitations that an integrator must know are listed in the integration
 notes, section Known limitations.

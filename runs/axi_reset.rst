@@ -55,5 +55,11 @@ mutant, is in CI.
 Layout
 ------
 
-The change is in the top only, and the top is laid out again by the make
-flow with the rest of release 1.1 (runs, Release 1.1 run).
+The change is in the top only.
+The top was laid out again from RTL by the make flow with the rest of
+release 1.1, and gave SIGNOFF PASS with the release bars, with flat timing
+and the other own checks passing (runs, Release 1.1 runs, Builds with the
+AXI slave's mend).
+Its crossings check passes with the new bound from ``aresetn`` to
+``s_axi_bvalid`` and ``s_axi_rvalid``, whose two exceptions sign-off counts
+among the top's 34.

@@ -523,6 +523,62 @@ On this tile 18 inverters between ``line2_regs`` and ``line3_regs`` and
 startpoint of a path with no gate between the flops) were swapped in two
 rounds: hold at FF +5.4 to +8.0 ps, setup at SS +18.3 ps as before, no
 net rerouted, 2,910.5 um2 (run tile_eco_rvt_0610aab).
+``signoff run signoff/rc_tile.toml --release`` on that tile gave SIGNOFF
+PASS rc_tile (28 checks, record included): setup +29.9 ps, hold +2.1 ps at
+FF from ``rs_in_tag[18]`` into ``line1_tag[18]_reg``, which the ECO's
+two-corner session reads at 8 ps or more, 2,887.9 um2 and 12.667 mW.
+Its scan shift, four-state reset and clock insertion checks passed (latest
+insertion 240.5 ps at SS, limit 250).
+
+The top was built from RTL on that tile's views in the same build folder,
+with the clock nets on M6 and M7 (9ab3e41) and 14 threads in its detailed
+routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Course
+   * - placement, clock tree
+     - setup -8.7 ps at placement; after the tree +0.8 ps at SS and hold
+       +5.9 ps at FF, insertion 525.4 ps at SS
+   * - route
+     - global route without overflow; setup -114.6 ps at SS on its
+       estimates after repair; detailed route clean after its last
+       iteration, 64 minutes for the stage; extracted, setup -19.9 ps
+       and hold -6.6 ps at FF (run top_route_0610aab)
+   * - ECO, first session
+     - 293 cells to other threshold voltages and 158 hold buffers on the
+       final stage's extraction, then every non-clock net routed again,
+       clean
+   * - ECO, second session at 0610aab
+     - 2 SLVT twins for setup; setup +7.0 ps at SS, but hold -7.9 ps at FF
+       from ``u_fc0.u_config.wdata_q[13]_reg`` into east final-combiner
+       flops, which the reroute had moved (run top_eco_0610aab)
+   * - the same at fdcc4a1
+     - RVT twins on hold paths under 8 ps: 14 cells, hold +8.1 ps at FF;
+       ``signoff run --record`` gave SIGNOFF PASS (29 checks, the record
+       itself not applicable) and wrote the top's rows of
+       ``runs/signoff.csv``; flat timing then failed at FF by 1.5 ps, tile
+       7's ``rs_out_tag`` outputs into ``u_fc0.tag1`` and ``u_fc1.tag1``,
+       where the tile's model read +8.1 ps: the model gives those outputs
+       9.6 ps more clock to output at FF than flat timing does
+   * - the same at 42db487
+     - RVT twins up to 20 ps where the path starts in a tile: 82 cells,
+       no wire changed; setup +7.0 ps at SS, hold +9.6 ps at FF in the
+       ECO's session
+   * - sign-off at 42db487
+     - ``signoff run signoff/boarfish_rc.toml --release``: SIGNOFF PASS
+       boarfish_rc, 30 checks, record included against the figures of the
+       fdcc4a1 run; setup +7.0 ps at SS (``u_fc0.f1[5]_reg`` into
+       ``u_fc0.ef2[0]_reg``), hold +9.6 ps at FF
+       (``u_fc0.gen_gate[3].u_gate.enable_reg`` into ``out0_valid_reg``),
+       4,643.6 um2, 209.71 mW for the block at TT, 34 exceptions
+   * - flat timing at 42db487
+     - ``make check-flat-timing``: func SS setup +7.0 ps and hold +28.1 ps,
+       func FF hold +1.4 ps, shift SS hold +28.1 ps, shift FF hold
+       +1.4 ps; all pass
 
 Comparison with release 1.0
 ---------------------------

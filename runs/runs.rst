@@ -523,3 +523,12 @@ Area is the standard-cell area in um2, taps included and fill left out.
      - 0
      - 0
      - 4,726.0
+   * - top_signoff_42db487
+     - the twins session at 42db487 (RVT twins up to 20 ps on paths from a tile, 82 cells) and ``signoff run --release``: SIGNOFF PASS boarfish_rc (30 checks); flat timing passes at SS and FF in both modes, hold +1.4 ps at FF
+     - 7_eco
+     - +7.0
+     - 0.0
+     - +9.6 (flat +1.4)
+     - 0
+     - 0
+     - 4,643.6

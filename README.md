@@ -9,7 +9,7 @@ It is built on ASAP7 for 1.06 GHz (943 ps) in two levels: the stage tile
 `boarfish_rc` with the input port registers, the final combiners, the
 configuration controller and an AXI4-Lite slave on its own clock.
 
-![Routed top boarfish_rc after its ECO, M2 to M6, tiles included (make top-image)](doc/images/boarfish_rc.png)
+![Routed top boarfish_rc after its ECO, M2 to M6, tiles included (make top-image, release 1.1 layout at 42db487)](doc/images/boarfish_rc.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the chip team's data sheet is `doc/integration.rst`, the
@@ -20,13 +20,13 @@ their tests are in `doc/design_review.rst`.
 
 | | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
-| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released: both levels are to be laid out again with the AXI slave's reset mend and the present flow; the figures below are the make flow's at 5db2942, before the mend (runs/release_1_1.rst) |
-| Cells after routing, block | 393,141 | 375,667 |
-| Hold buffers, block | 30,343 | 13,494 |
-| Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,889.7 / 4,675.5 um2 |
-| Power at TT, workload, tile / block | 13.051 / 216.04 mW | 12.670 / 209.74 mW |
-| Setup slack at SS, tile / top | +27.9 / +7.4 ps | +29.3 / +5.3 ps |
-| Hold slack at FF, tile / top | +3.2 / +7.7 ps | +3.1 / +4.8 ps |
+| Commit | eb9140a, built by the release run at baf0851 (runs/release_run.rst) | not released; the figures below are the layouts of the make flow with the AXI slave's mend, the tile at 0610aab and the top at 42db487, each with SIGNOFF PASS and the release bars (runs/release_1_1.rst, Builds with the AXI slave's mend) |
+| Cells after routing, block | 393,141 | 375,188 |
+| Hold buffers, block | 30,343 | 12,823 |
+| Cell area, tile / top | 2,943.7 / 4,759.3 um2 | 2,887.9 / 4,643.6 um2 |
+| Power at TT, workload, tile / block | 13.051 / 216.04 mW | 12.667 / 209.71 mW |
+| Setup slack at SS, tile / top | +27.9 / +7.4 ps | +29.9 / +7.0 ps |
+| Hold slack at FF, tile / top | +3.2 / +7.7 ps | +2.1 / +9.6 ps |
 
 Release 1.0 stays buildable: check out eb9140a (tag `release-1.0`) and run
 `make signoff`.
@@ -34,31 +34,30 @@ Release 1.1 mends the AXI slave's handling of an AXI reset (commit ceb5bd6,
 runs/axi_reset.rst): an access is taken only where its handshake completes,
 and `aresetn` holds `s_axi_bvalid` and `s_axi_rvalid` low.
 It also changes the flow at the clock tree stage, the top's placement, the
-top's route and the top's ECO, not the outline or the pins:
+top's route and both ECOs, not the outline or the pins:
 hold repair with the kit's delay cells at both levels, scan chains ordered
 by clock arrival after the tree, delay cells as the port buffers of the
-top's pixel inputs (runs/hold_causes.rst), and a top ECO that keeps the
-clock routes through its reroute and then mends setup and slew by swapping
-67 cells for their SLVT twins, which keeps every wire (runs/release_1_1.rst),
-and the top's clock nets routed on M6 and M7 only, so that tile 3 and
-tile 4 are clocked alike (flow/boarfish_rc/route.tcl); the tile's clock
-tree stage no longer runs `optimize_mirroring` (Release status).
+top's pixel inputs (runs/hold_causes.rst), the top's clock nets routed on
+M6 and M7 only, so that tile 3 and tile 4 are clocked alike
+(flow/boarfish_rc/route.tcl), no `optimize_mirroring` in the tile's clock
+tree stage, a tile ECO that repairs hold by swapping cells for their RVT
+twins, and a top ECO that keeps the clock routes through its reroute, then
+mends setup by SLVT twins and hold by RVT twins, all of which keep every
+wire (runs/release_1_1.rst).
 
 ### Release 1.1 targets
 
-The release 1.1 column gives the layouts that the make flow at 5db2942
-built and signed off at both levels with the release bars, before the AXI
-slave's mend and the top's clock layers (runs/release_1_1.rst).
-Every target of this table was met there, and the figures are final only
-once release 1.1 is laid out with the mend and one unbroken run has
-passed.
+The release 1.1 column gives the layouts of the make flow with the AXI
+slave's mend (runs/release_1_1.rst, Builds with the AXI slave's mend).
+Every target of this table is met there, and the figures are final only
+once one unbroken release run has passed.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 |
 | --- | --- | --- | --- |
-| Hold buffers, block (`make check-cell-total`) | 30,343 | at most 15,000 | 13,494 (tile 720, top 1,974) |
-| Cells after routing, block | 393,141 | fewer | 375,667 (tile 21,135, top 37,507) |
-| Cell area (sign-off `cell_area_um2`) | tile 2,943.7 um2, top 4,759.3 um2 | smaller at each level | tile 2,889.7 um2, top 4,675.5 um2 |
-| Power at TT, workload (sign-off `power_mw`) | tile 13.051 mW, block 216.04 mW | lower at both levels | tile 12.670 mW, block 209.74 mW |
+| Hold buffers, block (`make check-cell-total`) | 30,343 | at most 15,000 | 12,823 (tile 702, top 1,591) |
+| Cells after routing, block | 393,141 | fewer | 375,188 (tile 21,117, top 37,316) |
+| Cell area (sign-off `cell_area_um2`) | tile 2,943.7 um2, top 4,759.3 um2 | smaller at each level | tile 2,887.9 um2, top 4,643.6 um2 |
+| Power at TT, workload (sign-off `power_mw`) | tile 13.051 mW, block 216.04 mW | lower at both levels | tile 12.667 mW, block 209.71 mW |
 
 ## Targets and results
 
@@ -115,8 +114,8 @@ The commits from baf0851 to eb9140a change only documents and comments.
 
 **Release 1.1** mends the AXI slave's handling of an AXI reset and takes
 area and power back from the hold and repair buffers (runs/hold_causes.rst).
-It is not released, and no top laid out with the mended RTL has been
-signed off yet.
+It is not released: its layouts give SIGNOFF PASS at both levels, and its
+release run is still to be made.
 The mend is commit ceb5bd6: with it the locked top bench passes all 12
 runs, including the `axi_reset` run that fails on the RTL before it, and
 coverage and mutants pass (runs/axi_reset.rst); the slave's unit bench
@@ -143,13 +142,38 @@ setup unchanged (+18.3 ps at SS).
 That tile gave SIGNOFF PASS rc_tile with the release bars (28 checks,
 record included): setup +29.9 ps and hold +2.1 ps at FF
 (`rs_in_tag[18]` into `line1_tag[18]_reg`).
-Its pins and die, and the top's floorplan pins, are release 1.0's
-(runs/release_1_1.rst, Pins against release 1.0).
+The top was then laid out from RTL on that tile's views by the make flow
+(runs/release_1_1.rst, Builds with the AXI slave's mend).
+Its route, with the clock nets on M6 and M7, was clean at 14 threads, and
+its ECO rerouted every non-clock net clean.
+After that reroute hold at FF read -7.9 ps from `u_fc0.u_config` into
+east final-combiner flops, and flat timing then found tile 7's tag outputs
+into the final combiners 1.5 ps short at FF where the tile's model gave
++8.1 ps.
+From commit 42db487 the ECO's second session gives cells on hold paths
+under 8 ps, and under 20 ps where the path starts in a tile, their RVT
+twins: 82 cells, no wire changed.
+That top gave SIGNOFF PASS boarfish_rc with the release bars (30
+checks): setup +7.0 ps at SS, hold +9.6 ps at FF, and every own
+check passed: scan shift through every chain and four-state reset at both
+levels, cell total, clock insertion at both levels (top 490.8 ps at SS,
+limit 595), flat timing in both modes at SS and FF, register loads, the
+floorplan targets and the SLVT share (top 0.8%).
+Both levels keep release 1.0's die and every pin shape (runs/release_1_1.rst,
+Pins against release 1.0).
+`runs/signoff.csv` holds the top's figures from a `--record` run on the
+layout before the 20 ps tile margin (14 RVT twins), and the release bars'
+record check passed against it on the final layout, whose worst hold at FF
+is +9.6 ps (`u_fc0.gen_gate[3].u_gate.enable_reg` into `out0_valid_reg`)
+and worst setup at SS +7.0 ps (`u_fc0.f1[5]_reg` into `u_fc0.ef2[0]_reg`).
+The build clone's only uncommitted file while the top's ECO and hand-off
+ran was that `runs/signoff.csv`, which is why their manifests name commit
+42db487 with `-dirty`.
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
-(12 passed, 0 failed each), and at a52199e, 646744a and 7f50a31 (13 passed,
-0 failed each); the commits after 7f50a31 change only the README.
+(12 passed, 0 failed each), and at a52199e, 646744a, 7f50a31 and b4bb532
+(13 passed, 0 failed each).
 
 ## What is signed off and what is open
 
@@ -164,6 +188,21 @@ Signed off, in the release run of release 1.0:
   the floorplan targets.
 * The hand-off views of both levels (`doc/release.rst`), each listed in its
   manifest with its database and the commit that database was built from.
+
+Signed off for release 1.1, on the layouts of the make flow at 0610aab
+(tile) and 42db487 (top), outside a release run:
+
+* Both levels: SIGNOFF PASS rc_tile (28 checks) and SIGNOFF PASS
+  boarfish_rc (30 checks) with the release bars, the top with
+  the tile's sign-off run beside it, and nothing in `signoff/pending`.
+* Every own check on those layouts: scan shift through every chain and
+  four-state reset at both levels, cell total, clock insertion at both
+  levels (top 490.8 ps at SS, limit 595), flat timing in both modes at SS
+  and FF, register loads, the floorplan targets and the SLVT share (top
+  0.8%).
+* The hand-off views of both levels (`make handoff`), each listed in its
+  manifest with its database and commit, and the top's picture above
+  (`make top-image`).
 
 Checked in CI and by make:
 
@@ -182,20 +221,22 @@ Checked in CI and by make:
 
 Open for release 1.1:
 
-* The top laid out with the mended RTL and the clock nets on M6 and M7,
-  then SIGNOFF PASS with the release bars at both levels and every own
-  check, flat timing at FF above all, on that layout.
 * The release run: one unbroken `make signoff` from a clean clone and an
   empty build folder at one commit, then `make handoff top-image`.
-* The record of the top's sign-off: the new bound from `aresetn` adds two
-  exceptions (34, recorded 32) and changes `max_delays_ns` (2.829 in an
-  early run, recorded 0.943), so `runs/signoff.csv` must be recorded again
-  from the top's layout with the mend before a run with the release bars
-  can pass.
+  The layouts above were built by make in one build folder over two
+  sessions, with the stages rerun as the flow changed, so they are no
+  release run.
+* Flat timing at FF holds only +1.4 ps of hold (`make check-flat-timing`),
+  and the tile's sign-off hold at FF is +2.1 ps: both pass, with little to
+  spare.
 * The input ports of both levels keep one delay cell for each endpoint
-  (375 in the tile, about 680 at the top besides the 626 port delay cells),
-  and the tile's delay line one for each of 320 endpoints: their clock
-  branches stay 20 to 30 ps apart at FF (runs/hold_causes.rst).
+  (375 in the tile, about 680 at the top besides the 626 port delay cells,
+  as counted at 5db2942), and the tile's delay line one for each of 320
+  endpoints: their clock branches stay 20 to 30 ps apart at FF
+  (runs/hold_causes.rst).
+* The tile's ECO keeps its own copy of the RVT swap procedure, which the
+  top's ECO reads from `flow/vt_hold.tcl`; the tile's stage is to read the
+  shared file at its next rebuild, which changes its stamp.
 
 Open for both releases, none of them against sign-off:
 
@@ -222,9 +263,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 A stage is rebuilt when the content of one of its inputs changes, never for
 a file date.
 The thread counts are fixed (`THREADS=4`, `THREADS_ROUTE=8` for the tile's
-detailed routes, `TOP_THREADS_ROUTE=14` for the top's), and every stage
-that ran more than once at the same counts repeated exactly, once the
-tile's clock tree stage left out `optimize_mirroring` (Release status).
+detailed route, `TILE_ECO_THREADS_ROUTE=14` for the tile's ECO route where
+it runs, `TOP_THREADS_ROUTE=14` for the top's), and every stage that ran
+more than once at the same counts repeated exactly, once the tile's clock
+tree stage left out `optimize_mirroring` (Release status).
 
 | Command | What it does |
 | --- | --- |
