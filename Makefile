@@ -97,7 +97,8 @@ $(eval $(call openroad_stage,rc_tile,6_final,6_final.odb,flow/final.tcl, \
     $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/6_route.odb))
 $(eval $(call stream_stage,rc_tile,6_final))
 $(eval $(call openroad_stage,rc_tile,7_eco,7_eco.odb,flow/eco.tcl, \
-    $(rc_tile_BACKEND) $(rc_tile_SDC) $(TILE)/6_final.odb,THREADS_ROUTE=$(TILE_ECO_THREADS_ROUTE)))
+    $(rc_tile_BACKEND) $(rc_tile_SDC) flow/vt_hold.tcl $(TILE)/6_final.odb, \
+    THREADS_ROUTE=$(TILE_ECO_THREADS_ROUTE)))
 $(eval $(call stream_stage,rc_tile,7_eco))
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-eco \

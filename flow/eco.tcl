@@ -79,82 +79,19 @@ set failing $repaired
 
 # Hold repair by threshold voltage
 # An endpoint under the hold margin first gets the cell of its worst hold path nearest to it
-# swapped from LVT to its RVT twin, which is slower. A twin has the same outline and pin shapes,
-# so every wire stays and the final stage's extraction stays valid. A swap that leaves a setup
-# path through the cell under the floor is taken back, and the next cell up the path is tried
-# in the next round. The path's startpoint flop is the last cell tried.
+# swapped from LVT to its RVT twin (flow/vt_hold.tcl), which keeps every wire, so the final
+# stage's extraction stays valid. A swap that leaves a setup path through the cell under 10 ps
+# is taken back.
 # The incremental detailed route that buffers need left 99 markers (M1 and M2 spacing) that did
 # not change over 60 iterations on the tile of 2056b71, so cells are added only where swaps
 # leave the tile failing.
+source flow/vt_hold.tcl
 set vt_setup_floor 10
-proc vt_swap_hold {margin setup_floor rounds} {
-    set swapped {}
-    set tried {}
-    for {set round 0} {$round < $rounds} {incr round} {
-        set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max $margin]
-        if {[llength $ends] == 0} {
-            break
-        }
-        set round_swaps {}
-        foreach end $ends {
-            # From the endpoint back to the startpoint
-            set pins [[$end path] pins]
-            if {[get_full_name [lindex $pins 0]] ne [get_full_name [[$end vertex] pin]]} {
-                set pins [lreverse $pins]
-            }
-            foreach pin $pins {
-                if {[get_property $pin direction] ne "output"} {
-                    continue
-                }
-                set cell [get_cells -of_objects $pin]
-                set sequential [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
-                set name [get_full_name $cell]
-                set master [get_property $cell ref_name]
-                set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R]
-                if {$twin eq $master || [dict exists $tried $name]
-                        || [set lib_cell [lindex [get_lib_cells -quiet $twin] 0]] eq ""} {
-                    if {$sequential} {
-                        break
-                    }
-                    continue
-                }
-                dict set tried $name 1
-                replace_cell $cell $lib_cell
-                dict set round_swaps $name $master
-                break
-            }
-        }
-        if {[dict size $round_swaps] == 0} {
-            break
-        }
-        dict for {name master} $round_swaps {
-            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
-            set short 0
-            foreach pin [get_pins -of_objects $cell] {
-                set slack [get_property $pin slack_max]
-                if {$slack ne "" && $slack < $setup_floor} {
-                    set short 1
-                }
-            }
-            if {$short} {
-                replace_cell $cell [lindex [get_lib_cells $master] 0]
-            } else {
-                dict set swapped $name $master
-            }
-        }
-        # The worst slack that the timer keeps across replace_cell read -336 ps of setup where
-        # no path failed, so every delay is computed again.
-        sta::delays_invalid
-        puts "eco: round $round, [llength $ends] endpoints under $margin ps, [dict size $round_swaps] swaps, [dict size $swapped] kept"
-    }
-    return [dict size $swapped]
-}
 
 set vt_swaps 0
 if {$failing} {
     set routed_before [routed_nets $block]
-    set vt_swaps [vt_swap_hold $hold_margin $vt_setup_floor 6]
+    set vt_swaps [dict size [vt_swap_hold $hold_margin $vt_setup_floor 6]]
     set swapped [concat [corner_timing $analysis_corners] [list [electrical_count]]]
     write_summary $reports_dir/eco_swapped.txt $swapped
     set failing [failing $swapped]

@@ -234,9 +234,6 @@ Open for release 1.1:
   as counted at 5db2942), and the tile's delay line one for each of 320
   endpoints: their clock branches stay 20 to 30 ps apart at FF
   (runs/hold_causes.rst).
-* The tile's ECO keeps its own copy of the RVT swap procedure, which the
-  top's ECO reads from `flow/vt_hold.tcl`; the tile's stage is to read the
-  shared file at its next rebuild, which changes its stamp.
 
 Open for both releases, none of them against sign-off:
 
