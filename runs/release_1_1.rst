@@ -529,7 +529,7 @@ FF from ``rs_in_tag[18]`` into ``line1_tag[18]_reg``, which the ECO's
 two-corner session reads at 8 ps or more, 2,887.9 um2 and 12.667 mW.
 Its scan shift, four-state reset and clock insertion checks passed (latest
 insertion 240.5 ps at SS, limit 250).
-From a later commit the tile's ECO reads the swap procedure from
+From commit e11a3f7 the tile's ECO reads the swap procedure from
 ``flow/vt_hold.tcl``, which the top's ECO reads too; run again in a
 folder of its own on the same ``6_final.odb``, the stage wrote a
 ``7_eco.odb`` and a netlist byte for byte those of 0610aab.
