@@ -172,8 +172,9 @@ ran was that `runs/signoff.csv`, which is why their manifests name commit
 The RTL changed at commit ceb5bd6 from the one frozen at a21cf7e, and the
 testbenches and their cases are those of the lock (`signoff lock` passes).
 `.ci/run` passed on clean clones at 44c803f, 5ea3ef3, 2b81517 and 0632779
-(12 passed, 0 failed each), and at a52199e, 646744a, 7f50a31 and b4bb532
-(13 passed, 0 failed each).
+(12 passed, 0 failed each), and at a52199e, 646744a, 7f50a31, b4bb532,
+9b06a34 and 34b98f0 (13 passed, 0 failed each); the commits after 34b98f0
+change only the README.
 
 ## What is signed off and what is open
 
